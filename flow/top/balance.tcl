@@ -8,9 +8,8 @@
 # level under one leaf buffer. A group that is early gets delay buffers at
 # its root pin; a group that is late loses the delay buffers that the
 # builder put on its root's own path, or else moves up one buffer. The tile
-# pins keep the builder's place, which counts their view's insertion delay:
-# trimmed to the view's mid latency, the tiles' inputs lost up to 325 ps of
-# hold at the fast corner.
+# pins are not on this tree: flow/top/tile_clock.tcl gives them a branch of
+# their own.
 
 # Latest arrival at a pin, in the SDC's unit
 proc pin_arrival {pin} {
@@ -93,9 +92,22 @@ proc exclusive_delay_buffers {pin} {
   return $found
 }
 
-proc balance_tree {clock level trim_buffer step} {
+# The register tree's root buffer: the builder's own root of a tree that
+# has no macro sinks, or the register root of one that has
+proc register_tree_root {clock net_name} {
   set block [ord::get_db_block]
-  set register_root clkbuf_regs_0_$clock
+  if {[$block findInst clkbuf_regs_0_$clock] ne "NULL"} {
+    return clkbuf_regs_0_$clock
+  }
+  if {[$block findInst clkbuf_0_$net_name] ne "NULL"} {
+    return clkbuf_0_$net_name
+  }
+  error "balance: no root buffer for $clock on $net_name"
+}
+
+proc balance_tree {clock net_name level trim_buffer step} {
+  set block [ord::get_db_block]
+  set register_root [register_tree_root $clock $net_name]
 
   # Groups of register clock pins by branch root, and the tile pins
   set groups [dict create]

@@ -7,6 +7,7 @@ source flow/common/reports.tcl
 source flow/top/trees.tcl
 source flow/top/balance.tcl
 source flow/top/pin_cells.tcl
+source flow/top/tile_clock.tcl
 
 read_db $::env(INPUT_ODB)
 release_pin_cells
@@ -29,11 +30,37 @@ file mkdir $reports
 # Clock trees
 # ----------------------------------------------------------------------------
 # Both trees start at their clock mux. The core tree reaches the top's
-# registers and the eight tiles' clk pins, and the builder counts each tile
-# pin with the insertion delay of the tile's Liberty view, so the tiles' own
-# registers line up with the top's. LVT buffers, the flops' flavour, and wide
-# ones keep the slew under the kit's 60 ps along the 540 um spine.
+# registers; the eight tiles' clk pins stay off it while it is built and get
+# a branch of their own afterwards (flow/top/tile_clock.tcl). LVT buffers,
+# the flops' flavour, and wide ones keep the slew under the kit's 60 ps
+# along the 540 um spine. The clock gates are sinks of the builder's upper
+# tree, which by default gathers them in clusters up to 250 um across: a
+# branch then ran its wire over half the spine and its registers came 94 ps
+# later than their neighbours' at the fast corner, against 20 ps at the slow
+# one. The gates are clustered as the registers are, and the levels below
+# them balanced.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+detach_tile_clocks core_clock
+
+# Synthesis maps each clock mux to an AO21x1, whose drive gave the core
+# tree's root a 105 ps slew and 100 ps of delay at the slow corner; the x2
+# cell of the same flavour takes its place, and the legalization below
+# makes room for it.
+foreach net_name {core_clock ring_clock} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^AO21x1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+      set master [[ord::get_db] findMaster AO21x2_ASAP7_75t_$flavour]
+      if {$master eq "NULL"} {
+        error "cts: no AO21x2_ASAP7_75t_$flavour for the clock mux of $net_name"
+      }
+      $inst swapMaster $master
+      puts "cts: clock mux [$inst getName] of $net_name now AO21x2_ASAP7_75t_$flavour"
+    }
+  }
+}
 
 clock_tree_synthesis \
   -root_buf                     BUFx12_ASAP7_75t_L \
@@ -42,6 +69,9 @@ clock_tree_synthesis \
   -sink_clustering_size         20 \
   -sink_clustering_max_diameter 40 \
   -dont_use_dummy_load \
+  -macro_clustering_size         20 \
+  -macro_clustering_max_diameter 40 \
+  -balance_levels \
   -repair_clock_nets
 
 # Port budgets count from the built trees' mean arrival, so the constraints
@@ -54,14 +84,23 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
-# Branches twice, since moving one shifts the mean, then single leaves that
-# stand more than a step and a half off, twice, since a late leaf moves up
-# one buffer a pass. A trim buffer (BUFx4, LVT) adds
-# about 22 ps at the slow corner.
-balance_tree core_clk branch BUFx4_ASAP7_75t_L 22.0
-balance_tree core_clk branch BUFx4_ASAP7_75t_L 22.0
-balance_tree core_clk leaf   BUFx4_ASAP7_75t_L 22.0
-balance_tree core_clk leaf   BUFx4_ASAP7_75t_L 22.0
+# Branches four times, since moving one shifts the mean and a late branch
+# moves up one buffer a pass (split clock gates stood 80 ps late after two),
+# then single leaves that stand more than a step and a half off, twice. A
+# trim buffer (BUFx4, LVT) adds about 22 ps at the slow corner.
+balance_tree core_clk core_clock branch BUFx4_ASAP7_75t_L 22.0
+balance_tree core_clk core_clock branch BUFx4_ASAP7_75t_L 22.0
+balance_tree core_clk core_clock branch BUFx4_ASAP7_75t_L 22.0
+balance_tree core_clk core_clock branch BUFx4_ASAP7_75t_L 22.0
+balance_tree core_clk core_clock leaf   BUFx4_ASAP7_75t_L 22.0
+balance_tree core_clk core_clock leaf   BUFx4_ASAP7_75t_L 22.0
+
+# ----------------------------------------------------------------------------
+# Tile branch
+# ----------------------------------------------------------------------------
+# Built once the register tree is balanced, and aligned to its mean
+build_tile_branch core_clock BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx4_ASAP7_75t_L 22.0
+align_tile_branch core_clk core_clock BUFx4_ASAP7_75t_L 22.0
 
 # ----------------------------------------------------------------------------
 # Reset synchronizers
@@ -99,6 +138,12 @@ detailed_placement
 estimate_parasitics -placement
 
 report_trees $reports/4_4_cts_trees_built.rpt {slow fast}
+
+# The scan chains were stitched after placement's electrical repair, so
+# their wires (a scan input reached its first flop across the die with a
+# 1.7 ns slew) are repaired here, with every other net
+repair_design
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair

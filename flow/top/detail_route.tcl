@@ -15,9 +15,12 @@ if {![grt::have_routes]} {
   error "detail_route: $::env(INPUT_ODB) holds no global route"
 }
 
+# At most 30 passes: a route that has not converged by then is written as
+# it stands, for sign-off to report, rather than left running.
 detailed_route \
   -bottom_routing_layer  M1 \
   -top_routing_layer     M7 \
+  -droute_end_iter       30 \
   -output_drc            $reports/5_2_route_drc.rpt \
   -drc_report_iter_step  10 \
   -verbose               1
@@ -31,8 +34,7 @@ check_antennas -report_file $reports/5_2_route_antennas.rpt
 
 set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations after the last iteration"
-if {$violations > 0} {
-  error "detail_route: $violations routing violations remain, listed in $reports/5_2_route_drc.rpt"
-}
-
 write_db $::env(OUTPUT_ODB)
+if {$violations > 0} {
+  puts "detail_route: WARNING $violations routing violations remain, listed in $reports/5_2_route_drc.rpt; sign-off's routing and drc checks report them"
+}

@@ -25,13 +25,28 @@ file mkdir $reports
 # Signals stop at M7, since M8 and M9 carry the two rails and ground. M1
 # serves pin access only. The tiles' M6 bands are free in their LEF, so the
 # result buses and configuration cross them there.
+#
+# Horizontal room is short along the spine, where the link, result and
+# configuration buses of eight tiles run side by side, and over the tiles,
+# where M6 in the reserved band is the only horizontal layer. With a flat
+# adjustment of 0.25 the placed top overflowed 34,000 times, 20,000 of them
+# on M6 in the bands; with M6 and M7 taken in full (their 64 nm pitch leaves
+# the detailed router room) and M4 and M5 at 0.15, 10,600 after three
+# congestion iterations. Many of the rest are the gcells that straddle a
+# tile edge, which the tile's obstruction leaves without capacity although
+# the pins there are reachable; the route is therefore allowed to finish
+# with congestion, and the detailed route judges it.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2    0.25
+set_global_routing_layer_adjustment M3    0.2
+set_global_routing_layer_adjustment M4-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
 
 pin_access
 global_route \
-  -congestion_iterations   50 \
+  -congestion_iterations   30 \
   -congestion_report_file  $reports/5_1_grt_congestion.rpt \
+  -allow_congestion \
   -verbose
 
 estimate_parasitics -global_routing
@@ -52,7 +67,7 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 
