@@ -8,6 +8,7 @@ source flow/top/trees.tcl
 source flow/top/balance.tcl
 source flow/top/pin_cells.tcl
 source flow/top/tile_clock.tcl
+source flow/top/scan_clock.tcl
 
 read_db $::env(INPUT_ODB)
 release_pin_cells
@@ -80,6 +81,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 estimate_parasitics -placement
+
+# Repeaters on the scan clock's wires to both muxes (flow/top/scan_clock.tcl)
+buffer_scan_clock scan_clk BUFx8_ASAP7_75t_L 60.0
 
 # ----------------------------------------------------------------------------
 # Branch balance

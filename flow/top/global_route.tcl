@@ -35,7 +35,8 @@ file mkdir $reports
 # congestion iterations. Many of the rest are the gcells that straddle a
 # tile edge, which the tile's obstruction leaves without capacity although
 # the pins there are reachable; the route is therefore allowed to finish
-# with congestion, and the detailed route judges it.
+# with congestion after five iterations (with thirty, one run spent over 20
+# minutes in them without a report), and the detailed route judges it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2    0.25
 set_global_routing_layer_adjustment M3    0.2
@@ -44,7 +45,7 @@ set_global_routing_layer_adjustment M6-M7 0.0
 
 pin_access
 global_route \
-  -congestion_iterations   30 \
+  -congestion_iterations   5 \
   -congestion_report_file  $reports/5_1_grt_congestion.rpt \
   -allow_congestion \
   -verbose
