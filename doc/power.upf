@@ -39,18 +39,21 @@ set_domain_supply_net PD_TILE -primary_power_net VDD_TILE -primary_ground_net VS
 # kit's core voltage, so no level shifter is needed.
 add_port_state VDD      -state {ON 0.63 0.70 0.77}
 add_port_state VDD_TILE -state {ON 0.63 0.70 0.77} -state {OFF off}
-add_port_state VSS      -state {ON 0.00}
+add_port_state VSS      -state {GND 0.00}
 
 create_pst hiz_top_pst -supplies         {VDD VDD_TILE VSS}
-add_pst_state RUN       -pst hiz_top_pst -state {ON  ON  ON}
-add_pst_state TILES_OFF -pst hiz_top_pst -state {ON  OFF ON}
+add_pst_state RUN       -pst hiz_top_pst -state {ON  ON  GND}
+add_pst_state TILES_OFF -pst hiz_top_pst -state {ON  OFF GND}
 
 # ----------------------------------------------------------------------------
 # Isolation
 # ----------------------------------------------------------------------------
 # The clamps are kit cells instantiated in the RTL, one per tile output bit,
 # so each strategy names its cells instead of letting a tool insert them.
-# Outputs and their widths at LANES = 8:
+# Their enable is the power controller's isolate output, which is also set
+# while the core is in reset and is held low in scan_mode.
+
+# Clamped to 0, widths at LANES = 8
 set zero_outputs {
   link_credit       1
   res_valid         1
@@ -65,6 +68,7 @@ set zero_outputs {
   scan_out          4
 }
 
+# Clamp instances and the tile ports they isolate
 set zero_clamps {}
 set one_clamps  {}
 set idle_ports  {}

@@ -201,6 +201,61 @@ produce the figure.
      - \-
      - \-
      - Top clock trees
+   * - tile-route-3
+     - hiz_tile
+     - GDS and views (rebuilt)
+     - +8.2
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0
+     - 44,567
+     - 6,873
+     - Top clock trees and global route
+   * - tile-signoff-4
+     - hiz_tile
+     - full sign-off, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +1.0 (FF)
+     - \-
+     - clean
+     - 44,567
+     - 6,873
+     - Top clock trees and global route
+   * - top-cts-3
+     - hiz_top
+     - clock tree (tile after its tree)
+     - -397.7
+     - -2,336.9
+     - -70.2 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-route-1
+     - hiz_top
+     - global route (stopped)
+     - -58.2
+     - -60.3
+     - -3.9 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-route-2
+     - hiz_top
+     - global route (stopped)
+     - -59.3
+     - -62.5
+     - -4.4 (FF)
+     - 32,292 (probe)
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

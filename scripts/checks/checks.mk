@@ -17,16 +17,28 @@ CHECK_TOP_CHAINS  ?= build/hiz_top/scan_chains.txt
 # the tile netlist (about eight times slower)
 CHECK_SCAN_TILES  ?= model
 
+# Flat timing links both levels' final netlists with their parasitics. Each
+# sta run holds about 8 GB, so three of the six run at once.
+CHECK_FLAT_TILE_NETLIST ?= build/hiz_tile/6_final.v
+CHECK_FLAT_TOP_NETLIST  ?= build/hiz_top/6_final.v
+CHECK_FLAT_TILE_SPEF    ?= build/hiz_tile/6_final.spef
+CHECK_FLAT_TOP_SPEF     ?= build/hiz_top/6_final.spef
+CHECK_FLAT_JOBS         ?= 3
+
 CHECK_TILE_NETLIST := $(CHECKS_BUILD)/netlist/hiz_tile.v
 CHECK_TOP_NETLIST  := $(CHECKS_BUILD)/netlist/hiz_top.v
 CHECK_OPENROAD     := $(CHECKS)/openroad_check.sh
 CHECK_EXPECT_FAIL  := $(CHECKS)/expect_fail.sh
+CHECK_FLAT         := env TILE_NETLIST=$(CHECK_FLAT_TILE_NETLIST) TOP_NETLIST=$(CHECK_FLAT_TOP_NETLIST) \
+                        TILE_SPEF=$(CHECK_FLAT_TILE_SPEF) TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
+                        FLAT_JOBS=$(CHECK_FLAT_JOBS) $(CHECKS)/flat_timing.sh
 
-.PHONY: checks-own check-clamps check-scan check-poweroff check-reset check-slvt check-floorplan-top
+.PHONY: checks-own check-clamps check-scan check-poweroff check-reset check-slvt check-floorplan-top check-flat
 .PHONY: check-netlist-tile check-netlist-top check-bad-inputs
 .PHONY: check-bad-clamps check-bad-scan check-bad-poweroff check-bad-reset check-bad-slvt check-bad-floorplan
+.PHONY: check-flat-bad
 
-checks-own: check-clamps check-scan check-poweroff check-reset check-slvt check-floorplan-top
+checks-own: check-clamps check-scan check-poweroff check-reset check-slvt check-floorplan-top check-flat
 
 # ----------------------------------------------------------------------------
 # Netlists of the final databases
@@ -66,12 +78,17 @@ check-floorplan-top:
 	$(CHECK_OPENROAD) $(CHECKS)/floorplan_targets.tcl $(CHECKS_BUILD)/floorplan/hiz_top.log \
 	  INPUT_ODB=$(CHECK_TOP_ODB)
 
+# Setup at SS and hold at FF in every mode, one sta run each
+check-flat:
+	$(CHECK_FLAT) $(CHECKS_BUILD)/flat
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each check runs on its final database with one edit from tests/cases and
 # must fail, on that fault
-check-bad-inputs: check-bad-clamps check-bad-scan check-bad-poweroff check-bad-reset check-bad-slvt check-bad-floorplan
+check-bad-inputs: check-bad-clamps check-bad-scan check-bad-poweroff check-bad-reset check-bad-slvt check-bad-floorplan \
+                  check-flat-bad
 
 # One edited copy: NAME, CASE, DATABASE
 define check_bad_copy
@@ -109,3 +126,10 @@ check-bad-floorplan:
 	$(CHECK_EXPECT_FAIL) floorplan 'u_tile5 is R0, expected MX' $(CHECKS_BAD)/floorplan.log -- \
 	  $(CHECK_OPENROAD) $(CHECKS)/floorplan_targets.tcl $(CHECKS_BAD)/floorplan_check.log \
 	  INPUT_ODB=$(CHECKS_BAD)/tile_orientation.odb
+
+# The flat netlist is edited in sta itself, and only the functional mode
+# at SS is run, since the edit is a setup fault
+check-flat-bad:
+	$(CHECK_EXPECT_FAIL) flat 'setup slack -[0-9.]+ ps from u_tile3/' $(CHECKS_BAD)/flat.log -- \
+	  env CASE_SCRIPT=$(CHECKS_CASES)/flat_delay_chain.tcl FLAT_MODES=func FLAT_CORNERS=SS \
+	  $(CHECK_FLAT) $(CHECKS_BAD)/flat

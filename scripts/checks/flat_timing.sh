@@ -10,7 +10,7 @@ set -uo pipefail
 output=${1:?usage: flat_timing.sh OUTPUT_DIR}
 modes=${FLAT_MODES:-func iso shift}
 corners=${FLAT_CORNERS:-SS FF}
-jobs=${FLAT_JOBS:-4}
+jobs=${FLAT_JOBS:-3}
 threads=${FLAT_THREADS:-1}
 time_limit=${FLAT_TIME_LIMIT:-2400}
 script=$(dirname "$0")/flat_timing.tcl
@@ -78,7 +78,8 @@ wait
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-# sta exits 0 after a Tcl error, so each run is judged by its last line
+# Each run is judged by its last line. A run without a verdict stopped on
+# a Tcl error or at the time limit.
 failed=0
 runs=0
 summary=$output/summary.rpt

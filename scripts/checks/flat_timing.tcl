@@ -8,9 +8,9 @@ set reports $::env(REPORT_DIR)
 set name    "flat_timing $mode $corner"
 file mkdir $reports
 
-set start [clock seconds]
+set run_start [clock seconds]
 proc elapsed {step} {
-  puts [format "%s: %s at %d s" $::name $step [expr {[clock seconds] - $::start}]]
+  puts [format "%s: %s at %d s" $::name $step [expr {[clock seconds] - $::run_start}]]
 }
 
 set problems 0
@@ -25,6 +25,26 @@ proc finish {} {
   }
   puts "PASS $::name: $::summary"
   exit 0
+}
+
+# A step runs at global level, as the SDC expects, and every warning that
+# it prints counts as a problem, since a name that sta cannot match is
+# left out of the timing.
+proc checked {step script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $script} message]
+  set output [sta::redirect_string_end]
+  puts -nonewline $output
+  set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $output]
+  foreach line [lrange $warnings 0 9] {
+    problem "$step: $line"
+  }
+  if {[llength $warnings] > 10} {
+    problem "$step: [expr {[llength $warnings] - 10}] more warnings"
+  }
+  if {$failed} {
+    problem "$step: $message"
+  }
 }
 
 # Setup is judged at the slow corner and hold at the fast one
@@ -72,16 +92,12 @@ if {$libraries != 15} {
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-read_verilog $tile_netlist
-read_verilog $top_netlist
-if {[catch {link_design hiz_top} message]} {
-  problem "link failed: $message"
-  finish
+checked link {
+  read_verilog $tile_netlist
+  read_verilog $top_netlist
+  link_design hiz_top
 }
-
-if {[info exists ::env(CASE_SCRIPT)] && $::env(CASE_SCRIPT) ne ""} {
-  source $::env(CASE_SCRIPT)
-}
+if {$problems} finish
 
 # Every leaf must be a Liberty cell. A module that the netlists do not
 # define becomes a black box, which would hide every path through it.
@@ -103,11 +119,14 @@ if {[llength $unlinked] > 10} {
   problem "[expr {[llength $unlinked] - 10}] more unlinked instances"
 }
 
+# Every copy of the tile gets the tile's SPEF, so the copies named for it
+# must be exactly the hiz_tile instances of the top
+set copies [lsort [lmap cell [get_cells -quiet -filter "ref_name == hiz_tile" *] { get_full_name $cell }]]
 foreach tile $tiles {
-  set instance [get_cells -quiet $tile]
-  if {![llength $instance] || [get_property $instance ref_name] ne "hiz_tile"} {
-    problem "no hiz_tile instance $tile"
-  }
+  if {$tile ni $copies} { problem "no hiz_tile instance $tile" }
+}
+foreach copy $copies {
+  if {$copy ni $tiles} { problem "hiz_tile instance $copy is not among the copies that get the tile's SPEF" }
 }
 if {$problems} finish
 elapsed "linked $leaves leaf instances"
@@ -116,15 +135,17 @@ elapsed "linked $leaves leaf instances"
 # Parasitics
 # ----------------------------------------------------------------------------
 # One tile extraction serves every copy
-read_spef $top_spef
-foreach tile $tiles {
-  read_spef -path $tile $tile_spef
+checked parasitics {
+  read_spef $top_spef
+  foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+  }
 }
 elapsed "parasitics read"
 
-# A driver without parasitics is timed on pin loads alone. The limit
-# allows for a few nets that extraction leaves out (ties and nets with no
-# wire); a tile copy that missed its SPEF leaves tens of thousands.
+# A driver without parasitics is timed on pin loads alone. The limit, 10
+# unless set otherwise, allows for a few nets that extraction leaves out;
+# a tile copy that missed its SPEF leaves tens of thousands.
 set unannotated_limit $::env(UNANNOTATED_LIMIT)
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -168,9 +189,7 @@ foreach line [split $annotation \n] {
     continue
   }
   set owner top
-  foreach tile $tiles {
-    if {[string match $tile/* $driver]} { set owner $tile }
-  }
+  if {[regexp {^([^/]+)/} $driver -> prefix] && $prefix in $copies} { set owner $prefix }
   dict incr owners $owner
 }
 
@@ -180,7 +199,7 @@ if {$listed != $unannotated} {
 }
 set unannotated [expr {$unannotated - $unloaded}]
 if {$unannotated > $unannotated_limit} {
-  set shares [lmap {owner count} $owners { if {!$count} continue; list "$owner $count" }]
+  set shares [lmap {owner count} $owners { if {!$count} continue; format "%s %d" $owner $count }]
   problem "$unannotated loaded drivers without parasitics, above the limit of $unannotated_limit ([join $shares {, }])"
 }
 if {$problems} finish
@@ -188,29 +207,28 @@ if {$problems} finish
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The clock trees are built, so the port budgets count from the mean
-# arrival at the registers of both levels. The SDC sets the output loads
-# after the parasitics are read, so the top's SPEF is read again to time
-# them.
+# The tile's own constraints hold only its port budgets, so the top's SDC
+# alone constrains the flat design. The clock trees are built, so the
+# port budgets count from the mean arrival at the registers of both
+# levels. The SDC sets the output loads after the parasitics are read, and
+# the top's SPEF is read again to time them.
 set ::clock_tree_built 1
-sta::redirect_string_begin
-set failed  [catch {read_sdc $sdc_file} message]
-set sdc_log [sta::redirect_string_end]
-puts -nonewline $sdc_log
-if {$failed} {
-  problem "[file tail $sdc_file]: $message"
-  finish
-}
-foreach line [split $sdc_log \n] {
-  if {[regexp -nocase {^(warning|error)} $line]} {
-    problem "[file tail $sdc_file]: $line"
-  }
+checked [file tail $sdc_file] {
+  read_sdc $sdc_file
 }
 if {$problems} finish
 elapsed "constraints read"
+
 set_propagated_clock [all_clocks]
-read_spef $top_spef
+checked parasitics {
+  read_spef $top_spef
+}
 elapsed "top parasitics read again"
+
+# A bad input edits the linked netlist once everything is read
+if {[info exists ::env(CASE_SCRIPT)] && $::env(CASE_SCRIPT) ne ""} {
+  source $::env(CASE_SCRIPT)
+}
 
 # ----------------------------------------------------------------------------
 # Slack

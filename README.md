@@ -11,8 +11,10 @@ and the isolation clamps on the always-on rail (`VDD`).
 ![Placed top level: two rows of four tiles on a central spine](runs/hiz_top_place.png)
 
 The design is **not signed off**. The tile is routed to GDS and its full sign-off ends in SIGNOFF PASS
-(tile-signoff-3, on commit 56d36ab, recorded in `runs/signoff.csv`). The top is placed and has its clock trees on the
-routed tile's views; its routing, GDS and full sign-off are the next stage of work (top-cts-2).
+(tile-signoff-3, on commit 56d36ab, recorded in `runs/signoff.csv`; rebuilt from an empty build folder and
+signed off again with the same figures in tile-signoff-4). The top is placed and has its clock trees on
+the routed tile's views (top-route-2); its global route does not yet converge, so its routing, GDS and
+full sign-off are open.
 
 The RTL is frozen at commit d40d4d8. A later RTL change needs a reason from a report, a review or a
 failing test.
@@ -29,8 +31,10 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, tile | 909 ps | WNS +48.5 ps after placement | tile-place-1, 2f2076a |
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
 | Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2, 56d36ab |
-| Core clock at SS, top after its clock trees | 909 ps | WNS -324.9 ps (one scan input wire), next -3.5 ps | top-cts-2, d40d4d8 |
-| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top after its trees -68.3 ps at FF | tile-signoff-2, top-cts-2 |
+| Core clock at SS, top after its clock trees | 909 ps | WNS -59.3 ps (placement estimate) | top-route-2, 63f6ec6 |
+| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top after its trees -4.4 ps at FF | tile-signoff-4, top-route-2 |
+| Top core tree at SS | figure only | 421.7 to 726.5 ps, mean 601.3 ps (was mean 846.5 ps) | top-route-2, top-cts-3 |
+| Top routing | no overflow, then clean | not routed; 32,292 overflow after one congestion iteration | top-route-2 probe |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
 | Top cells | about 15,000 planned | 19,827 synthesized, 26,470 placed | top-place-3 |
@@ -54,15 +58,19 @@ about 37,000 cells instead, within the specification's tile limit of 46,000.
 ## Open items
 
 Every item that sign-off does not yet pass in the checks that CI runs stands in `signoff/pending` with its
-figure: the top's mutant score (25 of 30). The top is not routed: after its clock trees the core tree
-spreads 331 ps at SS, which leaves hold misses of 68 ps at FF on input ports after 5,355 hold buffers, and
-one scan input wire misses setup by 325 ps (run record Top Clock Trees on the Routed Tile). The top's full
-sign-off, its IR drop and power, and the project's own checks on the final top netlist have not run. The
-flat timing script and the power intent (`doc/power.upf`) are written but have not run on final netlists
-of both levels. Review row R24 (culling lost after groups with no coverage) is open, and the model
-findings R22 and R23 have no bench case that fails without their fix. One branch of the power control
-(a power-off request withdrawn before its drain ends) is reached by no bench run, since the interface does
-not define it.
+figure: the top's mutant score (25 of 30). The top is not routed (run record Top Clock Trees and Global
+Route): horizontal room along the spine and in the tiles' M6 bands does not carry the link, result and
+configuration buses as placed, and the global route after the clock trees stays in its first congestion
+iteration for over 20 minutes. After the trees the top misses setup by 59.3 ps at SS and hold by 4.4 ps at
+FF (placement estimates), with 1,625 functional and 4,495 shift hold buffers; a split clock gate that
+drives its branch across a long wire leaves the quad input registers about 55 ps after the mean. The
+top's full sign-off, its IR drop and power, and the project's own checks on the final top netlist have
+not run; nor has the flat timing script (`make check-flat`, also in `make checks-own` and, with its bad
+input, in `make check-bad-inputs`), which needs both final netlists and has not yet been seen to fail on
+its bad input. The power intent (`doc/power.upf`) is written and not yet read by any run. Review row R24
+(culling lost after groups with no coverage) is open, and the model findings R22 and R23 have no bench
+case that fails without their fix. One branch of the power control (a power-off request withdrawn before
+its drain ends) is reached by no bench run, since the interface does not define it.
 
 ## Documents
 
