@@ -43,6 +43,21 @@ set_global_routing_layer_adjustment M3    0.2
 set_global_routing_layer_adjustment M4-M5 0.15
 set_global_routing_layer_adjustment M6-M7 0.0
 
+# The tree builder gives the trees' upper nets a non-default rule (double
+# spacing). With those rules on 336 nets, the route of the top after its
+# trees restarted its congestion iterations over and over (more than 20
+# minutes without a report); without them, three iterations took two
+# minutes and left an overflow of 9,013. The clock nets keep the default
+# rule, to which sign-off holds them in any case.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global_route: $ndr_nets nets back on the default rule"
+
 pin_access
 global_route \
   -congestion_iterations   5 \
