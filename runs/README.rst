@@ -251,7 +251,18 @@ produce the figure.
      - -59.3
      - -62.5
      - -4.4 (FF)
-     - 32,292 (probe)
+     - 6,988 (probe)
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-route-3
+     - hiz_top
+     - global route (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
      - \-
      - \-
      - \-

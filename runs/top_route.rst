@@ -149,11 +149,46 @@ split clock gate (``u_steer...u_icg_2``) drives its branch's root across a
 long wire (111 ps on its GCLK), so its registers stand about 55 ps after the
 mean.
 
-A probe with one congestion iteration on top-route-2's database after the
-trees reads an overflow of 32,292 (M6 20,874), against 10,628 before the
-trees and hold buffers. The global route of top-route-2, with five
-congestion iterations, was still in the first of them when these runs were
-stopped for the record.
+The global route of top-route-2, with five congestion iterations, was
+still in the first of them after 20 minutes, as in top-route-1. Probes on
+its database after the trees (``4_cts``) found the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe, on the top after its trees
+     - Congestion iterations
+     - Time
+     - Overflow
+   * - as built (one iteration), before the trees (``4_2_scan_out``)
+     - 1
+     - 23 s
+     - 31,407
+   * - as built (one iteration), after the trees
+     - 1
+     - 23 s
+     - 32,292
+   * - as built, three iterations
+     - 3
+     - restarted its iterations over and over; stopped after 15 min
+     - \-
+   * - clock nets without the builder's non-default rule (336 nets)
+     - 3
+     - 2 min 6 s
+     - 9,013
+   * - the same, five iterations
+     - 5
+     - 3 min 2 s
+     - 6,988 (M2 683, M4 807, M6 1,222, M7 4,054)
+
+The trees and hold buffers add little overflow (31,407 to 32,292 after one
+iteration); the tree builder's double-spacing rule on the clock nets is
+what kept the congestion iterations from ending. Commit 99c0b3d takes the
+rule off before the route. top-route-3 (``make grt-top`` on that commit)
+loads both corners and the constraints before routing, so its route is
+timing-driven; it had not reported after 30 minutes, against 3 minutes for
+the probe without timing, and was stopped for the record. Its timing at
+global route is therefore not measured.
 
 5. Open
 =======
@@ -161,6 +196,10 @@ stopped for the record.
 - The top has no routed database, no GDS, and no sign-off run; nor have the
   project's own checks run on a final top netlist (clamps, scan shift,
   power-off and reset simulations, flat timing).
+- The global route stage itself: the probe without timing converges to
+  6,988 overflows in five iterations, the stage with timing loaded did not
+  report in 30 minutes. Next: route with the critical-net share at 0 or
+  before the constraints are read, then repair on its parasitics.
 - Horizontal room along the spine and over the tiles' bands does not carry
   the buses as placed. The next step is to read the congestion per net
   class and cut horizontal demand at its source (the configuration copies

@@ -34,7 +34,7 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, top after its clock trees | 909 ps | WNS -59.3 ps (placement estimate) | top-route-2, 63f6ec6 |
 | Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top after its trees -4.4 ps at FF | tile-signoff-4, top-route-2 |
 | Top core tree at SS | figure only | 421.7 to 726.5 ps, mean 601.3 ps (was mean 846.5 ps) | top-route-2, top-cts-3 |
-| Top routing | no overflow, then clean | not routed; 32,292 overflow after one congestion iteration | top-route-2 probe |
+| Top routing | no overflow, then clean | not routed; global route probe 6,988 overflows after five iterations | top-route-2 probe, 99c0b3d |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
 | Top cells | about 15,000 planned | 19,827 synthesized, 26,470 placed | top-place-3 |
@@ -60,8 +60,8 @@ about 37,000 cells instead, within the specification's tile limit of 46,000.
 Every item that sign-off does not yet pass in the checks that CI runs stands in `signoff/pending` with its
 figure: the top's mutant score (25 of 30). The top is not routed (run record Top Clock Trees and Global
 Route): horizontal room along the spine and in the tiles' M6 bands does not carry the link, result and
-configuration buses as placed, and the global route after the clock trees stays in its first congestion
-iteration for over 20 minutes. After the trees the top misses setup by 59.3 ps at SS and hold by 4.4 ps at
+configuration buses as placed (a global route probe without timing leaves 6,988 overflows after five
+iterations), and the flow's timing-driven global route stage did not report within 30 minutes. After the trees the top misses setup by 59.3 ps at SS and hold by 4.4 ps at
 FF (placement estimates), with 1,625 functional and 4,495 shift hold buffers; a split clock gate that
 drives its branch across a long wire leaves the quad input registers about 55 ps after the mean. The
 top's full sign-off, its IR drop and power, and the project's own checks on the final top netlist have
