@@ -109,7 +109,7 @@ proc balance_tree {clock net_name level trim_buffer step} {
   set block [ord::get_db_block]
   set register_root [register_tree_root $clock $net_name]
 
-  # Groups of register clock pins by branch root, and the tile pins
+  # Groups of register clock pins by branch root
   set groups [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set root [${level}_root [sta::sta_to_db_pin $pin] $register_root]

@@ -15,8 +15,8 @@ if {![grt::have_routes]} {
   error "detail_route: $::env(INPUT_ODB) holds no global route"
 }
 
-# At most 30 passes: a route that has not converged by then is written as
-# it stands, for sign-off to report, rather than left running.
+# At most 30 passes: a route that has not converged by then stops the
+# stage, with its database written for inspection, rather than running on.
 detailed_route \
   -bottom_routing_layer  M1 \
   -top_routing_layer     M7 \
@@ -36,5 +36,5 @@ set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations after the last iteration"
 write_db $::env(OUTPUT_ODB)
 if {$violations > 0} {
-  puts "detail_route: WARNING $violations routing violations remain, listed in $reports/5_2_route_drc.rpt; sign-off's routing and drc checks report them"
+  error "detail_route: $violations routing violations remain, listed in $reports/5_2_route_drc.rpt"
 }

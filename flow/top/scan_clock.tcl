@@ -10,13 +10,8 @@
 # input slew, whose early-late spread cost about 3,000 ports and chain
 # links their hold. Each load gets its own chain of repeaters along the
 # west strip and then the spine, one every STEP um, placed from the load
-# back to the driver.
-
-proc iterm_location {iterm} {
-  set box [$iterm getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
+# back to the driver. Pin locations come from iterm_xy in
+# flow/top/tile_clock.tcl, which is sourced first.
 
 # Points every STEP um along the path from (x0 y0) down or up to y1 and then
 # across to x1, nearest the far end first, the ends themselves left out
@@ -67,12 +62,12 @@ proc buffer_scan_clock {port master step} {
       lappend targets $iterm
     }
   }
-  lassign [iterm_location $driver] x0 y0
+  lassign [iterm_xy $driver] x0 y0
 
   set inserted 0
   foreach target $targets {
     set pin "[[$target getInst] getName]/[[$target getMTerm] getName]"
-    lassign [iterm_location $target] x1 y1
+    lassign [iterm_xy $target] x1 y1
     set load $pin
     foreach point [path_points $x0 $y0 $x1 $y1 $step] {
       set buffer [get_full_name [insert_buffer -buffer_cell $master -load_pins [get_pins $load] \
