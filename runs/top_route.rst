@@ -47,7 +47,8 @@ gates were clustered up to 250 um across (CTS-0029), so one leaf buffer
 drove gates half a spine apart: 118 to 155 ps on that wire, and branches 94
 ps apart at FF against 20 ps at SS.
 
-The changes in commit 0178766:
+The changes in commit 0178766 (the probes ran them on top-cts-3's placed
+database before they were committed):
 
 - the tile clock pins are detached while the tree is built, then hung on a
   branch of their own along the spine (a buffer a column, a buffer a side
@@ -139,7 +140,7 @@ top-route-1 is ``make top`` on commit 0178766 with the routed tile's views
      - stopped after more than 20 min in the first congestion iteration
      - stopped in the same way (see below)
 
-In top-route-1 the shift mode's worst hold was -142 ps: the scan clock ran
+top-route-2 is the same on commit 63f6ec6. In top-route-1 the shift mode's worst hold was -142 ps: the scan clock ran
 unbuffered from its gate at the die's corner to both muxes (374 um to the
 core mux, whose delay on that slew was 356 to 397 ps). Commit 63f6ec6 puts
 eight repeaters on those wires (top-route-2), and the core mux's delay fell

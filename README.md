@@ -32,8 +32,8 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
 | Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2, 56d36ab |
 | Core clock at SS, top after its clock trees | 909 ps | WNS -59.3 ps (placement estimate) | top-route-2, 63f6ec6 |
-| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top after its trees -4.4 ps at FF | tile-signoff-4, top-route-2 |
-| Top core tree at SS | figure only | 421.7 to 726.5 ps, mean 601.3 ps (was mean 846.5 ps) | top-route-2, top-cts-3 |
+| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top after its trees -4.4 ps at FF | tile-signoff-4 (567ed76), top-route-2 (63f6ec6) |
+| Top core tree at SS | figure only | 421.7 to 726.5 ps, mean 601.3 ps (was mean 846.5 ps) | top-route-2 (63f6ec6), top-cts-3 (567ed76) |
 | Top routing | no overflow, then clean | not routed; global route probe 6,988 overflows after five iterations | top-route-2 probe, 99c0b3d |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
