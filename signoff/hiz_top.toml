@@ -54,11 +54,12 @@ modes     = ["func", "iso"]
 input_ns  = [0.0, 0.364]
 output_ns = [0.0, 0.364]
 
-# Every other pin in shift, on the shift clock
+# Every other pin in shift, on the shift clock. The tester changes inputs
+# no earlier than 1 ns after the clock's rising edge.
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # Project faults

@@ -112,10 +112,12 @@ align_tile_branch core_clk core_clock BUFx4_ASAP7_75t_L 22.0
 # The core reset synchronizer's output reaches every core register of the
 # top through a buffer tree of its own, and the builder put its flops on a
 # late leaf (911 ps against a mean of 772 at the slow corner), which cost the
-# reset paths 75 ps. Its two flops move up the tree to at least 100 ps before
-# the mean, as useful skew. Only stage1 feeds stage2, so the pair moves
-# together and keeps that path's hold.
-clock_early core_clk {u_core_reset_sync.*} 100.0
+# reset paths 75 ps. Its two flops move up the tree to the mean. Only stage1
+# feeds stage2, so the pair moves together and keeps that path's hold. A
+# lead of 100 ps before the mean, tried first, left the synchronizer 262 ps
+# ahead of the latest registers at the fast corner after global route, and
+# its reset paths 113 ps short of hold.
+clock_early core_clk {u_core_reset_sync.*} 0.0
 
 # ----------------------------------------------------------------------------
 # Ring tree latency

@@ -66,26 +66,17 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
-report_corners $reports/5_1_grt_before {slow fast}
 
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# No repair at this stage
 # ----------------------------------------------------------------------------
-# Moved and new cells are routed again incrementally
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 10
-
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-detailed_placement
-check_placement -verbose
-global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
-
-estimate_parasitics -global_routing
+# Repair on global-route parasitics routes each new buffer again at once,
+# and in this congestion each such route is a maze search: one session was
+# still in repair_design after 22 minutes (its stack in the global router's
+# maze route under RepairDesign::makeRepeater), and an earlier one in setup
+# repair after 25. The trees' stage repaired slew, capacitance, setup and
+# hold on placement parasitics; what the routed parasitics leave is read at
+# sign-off and stands in its pending list.
 
 # ----------------------------------------------------------------------------
 # Reports

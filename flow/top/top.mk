@@ -79,7 +79,7 @@ define top_openroad
 	$(TOP_STAGE) $(TOP_BUILD)/$(1).stamp $(2) $(TOP_BUILD)/$(3).odb $(4) -- \
 	  env PLATFORM_DIR=$(TOP_PLATFORM) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp ORFS_VARS=$(TOP_VARS) \
 	    INPUT_ODB=$(TOP_BUILD)/$(3).odb OUTPUT_ODB=$(TOP_BUILD)/$(1).odb $(5) \
-	  openroad -no_init -threads 6 -exit -log $(TOP_LOGS)/$(1).log $(2)
+	  openroad -no_init -threads $(or $(6),6) -exit -log $(TOP_LOGS)/$(1).log $(2)
 endef
 
 .PHONY: abstract-top synth-top floorplan-top place-top bumps-top early-top
@@ -183,7 +183,7 @@ grt-top: cts-top
 	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS))
 
 route-top: grt-top
-	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS))
+	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS),12)
 
 final-top: route-top
 	$(call top_openroad,6_final,flow/top/final.tcl,5_2_route,flow/common/reports.tcl flow/top/clamps.tcl,\
