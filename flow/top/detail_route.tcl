@@ -16,11 +16,15 @@ if {![grt::have_routes]} {
   error "detail_route: $::env(INPUT_ODB) holds no global route"
 }
 
-# At most 30 passes: a route that has not converged by then ends there
-# rather than running on. Twelve threads, fixed, so runs repeat.
+# Five passes. On commit 69bdbbd the first three left 21,323, 6,853 and
+# 5,589 violations (24, 23 and 8 minutes at 12 threads) and the fourth ran
+# over 20 minutes without finishing its first tenth: with the spine's
+# horizontal overflow from global route, more passes buy little, and the
+# remaining violations stand at sign-off. Twelve threads, fixed, so runs
+# repeat.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -droute_end_iter       30 \
+  -droute_end_iter       5 \
   -output_drc            $reports/5_2_route_drc.rpt \
   -drc_report_iter_step  10 \
   -verbose               1
