@@ -16,15 +16,15 @@ if {![grt::have_routes]} {
   error "detail_route: $::env(INPUT_ODB) holds no global route"
 }
 
-# Five passes. On commit 69bdbbd the first three left 21,323, 6,853 and
-# 5,589 violations (24, 23 and 8 minutes at 12 threads) and the fourth ran
-# over 20 minutes without finishing its first tenth: with the spine's
-# horizontal overflow from global route, more passes buy little, and the
-# remaining violations stand at sign-off. Twelve threads, fixed, so runs
-# repeat.
+# An end iteration of 3, which in this OpenROAD runs passes 0 to 4: on
+# commit bd18eba they left 21,323, 6,853, 5,589, 2,977 and 2,403
+# violations (24, 23, 9, 13 and 11 minutes at 12 threads). With the spine's
+# horizontal overflow from global route the route converges slowly, and
+# the remaining violations stand at sign-off. Twelve threads, fixed, so
+# runs repeat.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -droute_end_iter       5 \
+  -droute_end_iter       3 \
   -output_drc            $reports/5_2_route_drc.rpt \
   -drc_report_iter_step  10 \
   -verbose               1

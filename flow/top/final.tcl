@@ -15,9 +15,16 @@ file mkdir $reports
 # Fill
 # ----------------------------------------------------------------------------
 # Every row is filled, so each n-well reaches a tap. Decap cells are left out
-# because added after routing they can break spacing to the wires.
+# because added after routing they can break spacing to the wires. A filler
+# must match its neighbours' threshold implant, so each flavour has its own
+# (with the RVT fillers alone, DPL-0050 stops the fill at the first LVT
+# neighbour).
 set utilization [core_utilization]
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -33,8 +40,17 @@ foreach inst [$block getInsts] {
     error "final: [$inst getName] VDD is not on VDD_TILE"
   }
 }
-foreach net {VDD VDD_TILE VSS} {
-  check_power_grid -net $net
+# The block has no supply pins of its own (its feed points are the bumps,
+# which sign-off reads from flow/top/hiz_top_bumps.toml), so the grid is
+# checked for pieces without requiring terminals. VDD_TILE is in pieces on
+# the die, one for each tile column (its M9 straps run north to south over
+# one column, and the bands' M8 straps stop within each tile), joined only
+# through the bumps; that check is reported rather than stopping the stage.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+if {[catch {check_power_grid -net VDD_TILE -dont_require_terminals} message]} {
+  puts "final: WARNING VDD_TILE on the die: $message"
 }
 
 # Every tile output still reaches its clamp alone
@@ -43,6 +59,22 @@ check_tile_outputs
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
+# A net may not share its name with an instance in the netlist that is
+# written below: insert_buffer, given one name for both, numbered the scan
+# clock's repeaters and their nets alike (scan_clock_repeater12524 is a
+# cell and a wire), which stops Yosys from reading the netlist. Such nets
+# are renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new "${name}_net"
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { append new _ }
+  $net rename $new
+  incr renamed
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 # Database and DEF first, since extraction drops the router's patches
 write_db      $::env(OUTPUT_ODB)
 write_def     $::env(OUTPUT_DEF)
@@ -66,7 +98,6 @@ write_spef $::env(OUTPUT_SPEF)
 # ----------------------------------------------------------------------------
 set summary [open $reports/6_final_summary.rpt w]
 puts $summary [format "%-24s %10.1f %%" utilization [expr {100 * $utilization}]]
-puts $summary [format "%-24s %10.0f um" "wire length" [signal_wire_length]]
 close $summary
 report_cells $reports/6_final_cells.rpt
 puts [exec cat $reports/6_final_summary.rpt]
