@@ -258,15 +258,70 @@ produce the figure.
      - Top clock trees and global route
    * - top-route-3
      - hiz_top
-     - global route (stopped)
+     - global route; stopped in its repair
+     - -319.8 (global route)
      - \-
-     - \-
-     - \-
+     - -113.4 (FF)
      - \-
      - \-
      - \-
      - \-
      - Top clock trees and global route
+   * - top-route-4
+     - hiz_top
+     - detailed route (stopped in pass 3)
+     - -90.1 (global route)
+     - -2,368
+     - -93.2 (SS), -58.5 (FF)
+     - 6,963
+     - 5,589 (after pass 2)
+     - 33,147
+     - \-
+     - Top clock trees and global route
+   * - top-cts-probe
+     - hiz_top
+     - global route (probe: SDC read again after the tree edits)
+     - -155.9 (global route)
+     - -1,557
+     - -46.5 (SS), -47.5 (FF)
+     - \-
+     - \-
+     - 34,014
+     - \-
+     - Top clock trees and global route
+   * - top-route-5
+     - hiz_top
+     - detailed route, 5 passes; final; GDS
+     - see top-signoff-1
+     - \-
+     - \-
+     - 6,963
+     - 2,403 (router)
+     - 33,147
+     - \-
+     - Top clock trees and global route
+   * - top-signoff-1
+     - hiz_top
+     - full sign-off (SIGNOFF FAIL, checks listed in Top Clock Trees and Global Route)
+     - -125.3 (own extraction)
+     - -5,743
+     - -101.2 (SS), -71.4 (FF)
+     - 6,963
+     - 2,403 (router); drc 18 of 21 rule items fail
+     - 33,147
+     - \-
+     - Top clock trees and global route
+   * - own-checks-2
+     - both
+     - the project's checks on the final databases
+     - -125.3 (flat, SS)
+     - \-
+     - -71.4 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's own checks
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -99,3 +99,56 @@ the first four screen tiles of each tile, with writes and records compared
 and reads not, and no core reset after power-up. The tile reset check does
 not judge ``scan_out``. The top floorplan check does not judge halos or
 utilization.
+
+5. On the final top (own-checks-2)
+==================================
+
+``make checks-own check-bad-inputs CHECK_FLAT_JOBS=2 -k`` on the final
+databases of tile-route-3 and top-route-5 (commit df9f56a):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Check
+     - Result
+     - Time
+   * - clamps
+     - PASS: 3,416 tile output pins, each reaching clamp inputs only
+     - 5 s
+   * - scan shift, tile and top
+     - PASS: tile 4 chains (longest 2,013 flops), top 36 chains, 256 bits
+       each, tiles as a chain model
+     - \-
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+     - \-
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+     - \-
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 2.44% of 33,139 cells
+     - 3 and 5 s
+   * - top floorplan targets
+     - FAIL, 1 of 4: the eight tiles are PLACED, not fixed. The floorplan
+       sets them FIRM; the top's placement stage leaves them PLACED (read on
+       ``3_place.odb``; ``2_5_scan.odb`` still has FIRM). Channels, pin edges
+       and routing layers pass.
+     - 14 s
+   * - flat timing, func SS / FF
+     - FAIL: setup -125.3 ps (311 endpoints, from the north result buffer's
+       holding register), hold -71.4 ps (2,938 endpoints, from the core
+       reset synchronizer)
+     - \-
+   * - flat timing, iso SS / FF
+     - FAIL, as func
+     - \-
+   * - flat timing, shift SS
+     - PASS: setup WNS 999.9 ps, 217,533 endpoints, every driver annotated
+     - \-
+
+The flat runs read both netlists and each tile copy's SPEF (389,675 leaf
+instances). When these records were written the shift FF run and the bad
+inputs (``check-bad-inputs``, with the flat script's own bad input) had
+not finished; the flat script is therefore not yet seen to fail on its bad
+input, only on the design itself.

@@ -191,8 +191,220 @@ timing-driven; it had not reported after 30 minutes, against 3 minutes for
 the probe without timing, and was stopped for the record. Its timing at
 global route is therefore not measured.
 
-5. Open
+5. Stages after the tree: top-route-4
+=====================================
+
+Reading top-route-3 again: its global route had in fact finished (its
+reports ``5_1_grt_before_*`` were written 3 minutes after pin access; the
+log is flushed in 8 kB blocks and showed nothing), and the time went to the
+repair on global-route parasitics. Its timing there:
+
+- setup -319.8 ps at SS on ``core_rst_n``: three delay cells (HB4, 107 to
+  212 ps each) on the reset input ahead of the clamp enable, put there by
+  the shift mode's hold repair, whose constraints gave the reset pins a
+  removal check at a 0 ps input delay (-70 ps before repair);
+- hold -113.4 ps at FF from the core reset synchronizer: its flops had been
+  moved 100 ps ahead of the mean at SS as useful skew, and stood 262 ps
+  ahead of the latest registers at FF;
+- the shift mode's 4,495 hold buffers sat on the functional inputs (quad
+  data, depth-cache read data), each at 0 ps input delay in shift.
+
+Commit 69bdbbd changes four things:
+
+- in shift the tester changes every functional and reset input no earlier
+  than 1 ns after the scan clock's rising edge (``-min 1000``; the scan
+  inputs keep the specification's 0), stated in ``signoff/hiz_top.toml``
+  as ``input_ns = [1.0, 4.0]`` for the shift mode's catch-all entry;
+- the core reset synchronizer is clocked at the mean rather than 100 ps
+  ahead of it;
+- the global route stage repairs nothing: ``repair_design`` there was
+  still running after 22 minutes, its stack (read by gdb) in
+  ``FastRouteCore::mazeRouteMSMD`` under ``RepairDesign::makeRepeater``,
+  since each new buffer is routed again at once in this congestion;
+- the detailed route takes its layers from ``set_routing_layers``
+  (``-bottom_routing_layer`` stops this OpenROAD with DRT-0509).
+
+top-route-4 is ``make route-top`` on commit 69bdbbd, 6 threads to global
+route and 12 for the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-2 (63f6ec6)
+     - top-route-4 (69bdbbd)
+   * - Trees' stage, functional hold buffers
+     - 1,625
+     - 2,648
+   * - Shift hold buffers
+     - 4,495
+     - 501
+   * - After the trees (placement estimate), SS setup / FF hold
+     - -59.3 ps / -4.4 ps
+     - -91.4 ps / -25.1 ps
+   * - Global route, 5 congestion iterations
+     - probe only: 6,988
+     - 6,963 in 4 min (M2 698, M3 50, M4 765, M5 168, M6 1,238, M7 4,044)
+   * - At global route, SS setup WNS / TNS
+     - \-
+     - -90.1 ps / -2,368 ps
+   * - At global route, hold WNS / TNS, SS and FF
+     - \-
+     - -93.2 ps / -30,675 ps; -58.5 ps / -47,656 ps
+   * - Core tree at global route, SS
+     - \-
+     - 540.7 to 897.8 ps, mean 711.9 ps
+
+Where the overflow lies (heat maps of the probe route, dumped per layer
+with ``gui::dump_heatmap``): the vertical overflow, nearly all of it on M7,
+sits in three gcell rows over each tile's link edge and four over its outer
+edge (tile y = 0.2 to 2 um and 102 to 104.5 um), where the router's M7 use
+reads about 100% across every tile's width although no shape of the tile's
+abstract or of the grid lies on M7 there, apart from 20 via stacks per row.
+A probe with the tiles' supply pins disconnected and one with
+``set_macro_extension 0`` left those rows unchanged, so their cause in the
+router is not known. 811 M7 guides cross the south link edge, from 490
+nets that reach the tile's free M6 band from the spine. The horizontal
+overflow is in the spine and in the rows beside it (M2, M4 and M6 at 81 to
+91% use there). Four spine nets run to cells that placement put in the
+south outer strip, 100 um away, and form the one vertical column of
+overflow over tiles 0 and 4.
+
+The hold misses at global route are port paths alone. A count of the
+violating endpoints on the trees' database (placement parasitics, the
+constraints read on the finished trees) gives, at FF: 693 quad data and
+valid inputs into the steering's input registers (worst -45.2 ps), 640
+depth-cache read data inputs at the tile pins (-9.6 ps), 9 scan inputs,
+and 10 register pairs (-25.1 ps); at SS the same ports, the quad inputs at
+-87.2 ps. The steering's input registers sit behind split clock gates on a
+tree net that the builder's balance buffer drives across 180 um (26 sinks;
+114 ps from that buffer to the gate's output at FF), so they are clocked
+about 100 ps after the mean at SS.
+
+Why the trees' stage did not repair them: each port budget counts from a
+reference register that ``at_mean_arrival`` picks when the SDC is read.
+cts.tcl read it right after the builder, before the branch balance, the
+tile branch and the ring delay moved the mean; its repair saw a hold WNS
+of -25.1 ps at FF (TNS -27.7 ps), where the same database with the
+constraints read afresh shows the 1,342 port misses above. A probe of the
+trees' stage with the SDC read again after those edits (on the same placed
+database, 3 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - After the trees, SS setup / SS hold / FF hold
+     - At global route, SS setup WNS (TNS) / SS hold / FF hold
+   * - as committed (69bdbbd)
+     - -91.4 / +7.9 / -25.1 ps
+     - -90.1 (-2,368) / -93.2 / -58.5 ps
+   * - SDC read again after the tree edits
+     - -6.2 / +3.3 / -4.4 ps (147 hold buffers)
+     - -155.9 (-1,557) / -46.5 / -47.5 ps
+
+At global route both still miss: the clock nets' routed wires move the
+tree (mean from 601 to 712 ps at SS) unevenly, and the placement estimate
+of the clock wires does not foresee it. The probe's change is not in
+top-route-4.
+
+Detailed route. top-route-4 then went on to the detailed route with up to
+30 passes: 21,323, 6,853 and 5,589 violations after passes 0 to 2 (24, 23
+and 8 minutes at 12 threads); it was stopped in its fourth pass, since at
+that rate 30 passes would not end within the sitting. top-route-5 is
+``make route-top`` on commit bd18eba with at most five passes; while it
+ran its third pass, the router's end iteration was lowered from 5 to 3 in
+the running process (by gdb, in its router configuration), so that it
+ended sooner. It ran passes 0 to 4 and stopped there. Every pass up to
+that point is the same as in a run started with ``-droute_end_iter 3``
+(the limit is read only between passes, and it had let every earlier pass
+through), which is what ``flow/top/detail_route.tcl`` now says; the
+stage's stamp was written for that file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 21,323
+     - 6,853
+     - 5,589
+     - 2,977
+     - 2,403
+   * - Minutes (12 threads)
+     - 24
+     - 23
+     - 9
+     - 13
+     - 11
+
+Of the 2,403 violations left, 2,252 lie in the spine and beside it (y = 105
+to 124 um) and 138 at the outer edges; 875 shorts, 718 metal spacing, 551
+end-of-line keep-out, 118 end-of-line spacing, 96 cut spacing; by layer
+M4 911, M2 630, M3 291, M6 209, M5 171. The antenna check found none (the
+kit's technology LEF has no antenna rules).
+
+The final stage then stopped twice on the way to the database, each fixed
+in ``flow/top/final.tcl``: the RVT fillers alone could not sit beside LVT
+cells (DPL-0050), so each flavour has its own, as in the tile; and
+``check_power_grid`` found no terminals (PSM-0025) and, without requiring
+them, found ``VDD_TILE`` in pieces on the die: tiles 1 to 3 and 5 to 7 lie
+apart from the piece that holds tiles 0 and 4 (PSM-0069). The rail's M9
+straps run north to south over one tile column each and the band's M8
+straps stop at each tile, so the columns meet only through the bumps. The
+stage now reports that and goes on; sign-off's grid check judges it.
+
+6. First full sign-off of the top: top-signoff-1
+================================================
+
+``signoff run signoff/hiz_top.toml -j 10 --out build/signoff/hiz_top_full
+--record`` on the final database and GDS of top-route-5 (commit df9f56a;
+the configuration as on bd18eba, before the structure and crossing
+entries). Per check, as the command printed it:
+
+- pass: lock, size, placement, design, equiv, bench (16 of 16), coverage,
+  rtl, power, exceptions, constrained, sdc, levels, goals;
+- open: mutants (25 of 30, its existing row);
+- fail: structure (178 unread inputs: the reserved quad bits 255 to 167,
+  since listed; ``hiz_top_cross`` passes it), crossings (no entries yet;
+  with the entries of commit 82eda2f, 11 of 12 items pass in
+  ``hiz_top_cross``), grid and macros (``VDD_TILE`` in pieces), gatesim (22
+  of 22, the tile queue's assertions at time 0 from random starts), routing
+  (2,403 router violations), ir (VDD 15.46%, VSS 10.67%), lvs (143 shorts,
+  one open on ``VDD_TILE``, 1,520 n-wells reported without a tap), clocks
+  (port skew 152 ps at SS, clock slew 165 ps at TT), drc (18 of 21 rule
+  items, on the router's violations);
+- slack, electrical, corners, parasitics, faults and record had not
+  reported when this record was written.
+
+The top's own extraction (``make reports-top``) gives, in func: setup
+-125.3 ps (TNS -5,743 ps) at SS, hold -101.2 ps at SS and -71.4 ps at FF;
+in shift, hold -108.1 ps at SS. The core tree is 520.7 to 862.6 ps at SS,
+mean 708.2 ps.
+
+7. Open
 =======
+
+- Spine congestion (6,963 overflows, 2,403 router violations): cut the
+  horizontal demand along the spine at its source.
+- The quad input registers' clock gates (balance buffer net of 180 um) and
+  the trees' reading of the constraints before their edits: the latter is
+  fixed for the next run, the former not.
+- ``VDD_TILE`` in one piece (M8 straps across the gaps), and ``VDD`` bumps
+  or straps that reach the west and east strips.
+- Two RTL changes that sign-off's reports call for: the tile reset asserted
+  with the core reset synchronizer, and the joined status and acknowledge
+  registered before their synchronizers.
+- The tiles' fixed status kept through the top's placement.
+
+Earlier open list
+-----------------
+
 
 - The top has no routed database, no GDS, and no sign-off run; nor have the
   project's own checks run on a final top netlist (clamps, scan shift,

@@ -8,13 +8,14 @@ Eight identical hardened tiles (`hiz_tile`) do the per-sample work on a switchab
 the top (`hiz_top`) holds the input steering, the result merge, the register ring, the power controller
 and the isolation clamps on the always-on rail (`VDD`).
 
-![Placed top level: two rows of four tiles on a central spine](runs/hiz_top_place.png)
+![Routed top level: two rows of four tiles on a central spine](runs/hiz_top_final.png)
 
 The design is **not signed off**. The tile is routed to GDS and its full sign-off ends in SIGNOFF PASS
 (tile-signoff-3, on commit 56d36ab, recorded in `runs/signoff.csv`; rebuilt from an empty build folder and
-signed off again with the same figures in tile-signoff-4). The top is placed and has its clock trees on
-the routed tile's views (top-route-2); its global route does not yet converge, so its routing, GDS and
-full sign-off are open.
+signed off again with the same figures in tile-signoff-4). The top is routed to GDS with the tile's GDS
+merged (top-route-5, commit df9f56a), but not clean: 2,403 router
+violations remain in and beside the spine, and its first full sign-off (top-signoff-1) ends in
+SIGNOFF FAIL, each miss listed in `signoff/pending` with its figure.
 
 The RTL is frozen at commit d40d4d8. A later RTL change needs a reason from a report, a review or a
 failing test.
@@ -31,23 +32,24 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, tile | 909 ps | WNS +48.5 ps after placement | tile-place-1, 2f2076a |
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
 | Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2, 56d36ab |
-| Core clock at SS, top after its clock trees | 909 ps | WNS -59.3 ps (placement estimate) | top-route-2, 63f6ec6 |
-| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top after its trees -4.4 ps at FF | tile-signoff-4 (567ed76), top-route-2 (63f6ec6) |
-| Top core tree at SS | figure only | 421.7 to 726.5 ps, mean 601.3 ps (was mean 846.5 ps) | top-route-2 (63f6ec6), top-cts-3 (567ed76) |
-| Top routing | no overflow, then clean | not routed; global route probe 6,988 overflows after five iterations | top-route-2 probe, 99c0b3d |
+| Core clock at SS, top after its clock trees | 909 ps | WNS -91.4 ps (placement estimate) | top-route-4, 69bdbbd |
+| Core clock at SS, top routed | 909 ps | WNS -125.3 ps, TNS -5,743 ps (own extraction; flat timing the same) | top-route-5, own-checks-2, df9f56a |
+| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top routed -101.2 ps at SS, -71.4 ps at FF (2,938 endpoints flat) | tile-signoff-4 (567ed76), top-route-5 and own-checks-2 (df9f56a) |
+| Top core tree at SS | figure only | routed 520.7 to 862.6 ps, mean 708.2 ps; after the trees mean 601.0 ps | top-route-5 (df9f56a), top-route-4 (69bdbbd) |
+| Top routing | no overflow, then clean | 6,963 overflows at global route; 2,403 router violations after five passes; drc 18 of 21 rule items fail | top-route-5, top-signoff-1, df9f56a |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
-| Top cells | about 15,000 planned | 19,827 synthesized, 26,470 placed | top-place-3 |
+| Top cells | about 15,000 planned | 19,827 synthesized, 26,470 placed, 33,147 routed | top-place-3, top-route-5 |
 | Tile aspect | 1.2:1 | 1.200 (125.388 x 104.490 um) | tile-place-1 |
 | Tile utilization | 54% final | 54.4% routed | tile-signoff-2, 56d36ab |
 | Tile M6 reserved for the top | a third | 32.9 of 104.5 um of height | tile-place-1 |
 | Top channels | at most 12 um | 11.880 spine, 11.808 strips, 4.050 edges, 3.924 to 4.068 gaps | top-place-3 |
-| SLVT share | at most 28% | tile 21.9%, top 2.2% (placed) | tile-place-1, top-place-3 |
-| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top not yet run | tile-signoff-2 |
+| SLVT share | at most 28% | tile 20.01%, top 2.44% (final databases) | own-checks-2 |
+| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top VDD 15.46%, VSS 10.67%, VDD_TILE not judged (in pieces) | tile-signoff-2, top-signoff-1 |
 | Tile power, workload at TT | figure only | 10.02 mW (clock 2.64 mW, leakage 0.14 mW) | tile-signoff-2 |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | ci_tile_cov, ci_top_cov, d40d4d8 |
-| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (top after its clock tree) | own checks |
-| Power-off four-state simulation | no block output unknown | none unknown; 80 quads after power-up correct (top after its clock tree) | own checks |
+| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-2 |
+| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-2 |
 | Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 25 of 30 (pending) and 19 of 20 | tile-signoff-2, ci_top_cov, d40d4d8 |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
@@ -57,20 +59,37 @@ about 37,000 cells instead, within the specification's tile limit of 46,000.
 
 ## Open items
 
-Every item that sign-off does not yet pass in the checks that CI runs stands in `signoff/pending` with its
-figure: the top's mutant score (25 of 30). The top is not routed (run record Top Clock Trees and Global
-Route): horizontal room along the spine and in the tiles' M6 bands does not carry the link, result and
-configuration buses as placed (a global route probe without timing leaves 6,988 overflows after five
-iterations), and the flow's timing-driven global route stage did not report within 30 minutes. After the trees the top misses setup by 59.3 ps at SS and hold by 4.4 ps at
-FF (placement estimates), with 1,625 functional and 4,495 shift hold buffers; a split clock gate that
-drives its branch across a long wire leaves the quad input registers about 55 ps after the mean. The
-top's full sign-off, its IR drop and power, and the project's own checks on the final top netlist have
-not run; nor has the flat timing script (`make check-flat`, also in `make checks-own` and, with its bad
-input, in `make check-bad-inputs`), which needs both final netlists and has not yet been seen to fail on
-its bad input. The power intent (`doc/power.upf`) is written and not yet read by any run. Review row R24
-(culling lost after groups with no coverage) is open, and the model findings R22 and R23 have no bench
-case that fails without their fix. One branch of the power control (a power-off request withdrawn before
-its drain ends) is reached by no bench run, since the interface does not define it.
+Every check that sign-off does not pass stands in `signoff/pending` with its figure and cause. At the top
+level (top-signoff-1 on the database of top-route-5, with `hiz_top_cross` for the crossing and
+structure entries written after it):
+
+- Routing: global route leaves 6,963 overflows, most of the vertical ones in gcell rows over the tiles'
+  edges whose cause in the router is not known, the horizontal ones in and beside the spine; five
+  detailed-route passes leave 2,403 violations, 2,252 of them in and beside the spine (run record Top
+  Clock Trees and Global Route). The horizontal demand along the spine has to come down at its source.
+- Timing: the steering's quad input registers sit behind split clock gates on a balance buffer's 180 um
+  net and are clocked about 100 ps after the mean, so the quad inputs miss hold at both corners; the
+  trees' stage read the constraints before its own tree edits and so did not repair them (the probe with
+  the constraints read again is committed for the next run, not in top-route-5); routed clock wires then
+  move the tree's mean from 601 to 712 ps at SS, unevenly.
+- Supply: `VDD_TILE` is in pieces on the die (one for each tile column); `VDD` is fed by five bumps over
+  the spine only, and drops 15.5% at the west strip.
+- Gate simulation: from a random start the tile reset is released until the first clock edge, and the
+  tile's queue assertions fire at time 0; the tile reset should assert with the core reset
+  synchronizer's output (an RTL change).
+- Crossings: three status and handshake synchronizers take logic that joins two core registers (an RTL
+  change: a register of their own in the core domain).
+- The tiles lose their fixed placement status in the top's placement stage, which the floorplan check
+  of the project reports on the final top (own-checks-2).
+- Flat timing across both levels (own-checks-2) fails as sign-off does: setup -125.3 ps at SS, hold
+  -71.4 ps at FF in func and iso; shift setup passes. Its bad input (`make check-bad-inputs`) had not
+  run when these records were written, so the script is not yet seen to fail on it.
+
+The top's mutant score (25 of 30) stands as before. The power intent (`doc/power.upf`) is written and not
+yet read by any run. Review row R24 (culling lost after groups with no coverage) is open, and the model
+findings R22 and R23 have no bench case that fails without their fix. One branch of the power control (a
+power-off request withdrawn before its drain ends) is reached by no bench run, since the interface does
+not define it.
 
 ## Documents
 
