@@ -145,6 +145,14 @@ estimate_parasitics -placement
 
 report_trees $reports/4_4_cts_trees_built.rpt {slow fast}
 
+# The constraints are read once more on the finished trees: each port
+# budget counts from a reference register chosen at the mean when the SDC
+# is read, and the balance, the tile branch and the ring delay above move
+# the mean and that register. Read only after the builder, the reference
+# stood about 100 ps ahead of the quad input registers, whose hold misses
+# (693 endpoints, -45 ps at FF and -87 ps at SS) repair then did not see.
+read_sdc $::env(SDC_FILE)
+
 # The scan chains were stitched after placement's electrical repair, so
 # their wires (a scan input reached its first flop across the die with a
 # 1.7 ns slew) are repaired here, with every other net
