@@ -379,8 +379,15 @@ entries). Per check, as the command printed it:
   one open on ``VDD_TILE``, 1,520 n-wells reported without a tap), clocks
   (port skew 152 ps at SS, clock slew 165 ps at TT), drc (18 of 21 rule
   items, on the router's violations);
-- slack, electrical, corners, parasitics, faults and record had not
-  reported when this record was written.
+- also pass: parasitics, corners (one set of RC rules for both corners),
+  faults (2 of 2);
+- also fail: slack (setup -125.3 ps at SS, 171 endpoints; hold -85.8 ps at
+  SS, -71.4 ps at FF, up to 1,097 endpoints; shift hold -108.9 ps) and
+  electrical (slew at 236 pins at SS, worst 2.82 ns);
+- verdict **SIGNOFF FAIL hiz_top**: 17 passed; failed gatesim, structure,
+  crossings, macros, grid, routing, ir, drc, lvs, slack, clocks,
+  electrical; open mutants. ``--record`` wrote 16 figures to
+  runs/signoff.csv (setup -0.125 ns, hold -0.109 ns, 96.52 mW at TT).
 
 The top's own extraction (``make reports-top``) gives, in func: setup
 -125.3 ps (TNS -5,743 ps) at SS, hold -101.2 ps at SS and -71.4 ps at FF;
