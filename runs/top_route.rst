@@ -408,6 +408,11 @@ mean 708.2 ps.
   with the core reset synchronizer, and the joined status and acknowledge
   registered before their synchronizers.
 - The tiles' fixed status kept through the top's placement.
+- Commit after d78431f: the tree scripts give inserted buffers and their
+  nets distinct names (top-route-5 needed 14 nets renamed in its final
+  stage), and the final stage now stops on any such clash instead of
+  renaming; that check failed on top-route-5's routed database (14 nets).
+  Neither change is in top-route-5.
 
 Earlier open list
 -----------------

@@ -59,21 +59,18 @@ check_tile_outputs
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
-# A net may not share its name with an instance in the netlist that is
-# written below: insert_buffer, given one name for both, numbered the scan
-# clock's repeaters and their nets alike (scan_clock_repeater12524 is a
-# cell and a wire), which stops Yosys from reading the netlist. Such nets
-# are renamed.
-set renamed 0
+# A net may not share its name with an instance in the netlist written
+# below, or Yosys cannot read it. insert_buffer numbers a buffer and its new
+# net from the names it is given, so the tree scripts give them distinct
+# names (in top-route-5 the scan clock's repeaters and the tile branch's
+# buffers shared theirs with their nets, 14 in all).
+set clashes {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new "${name}_net"
-  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { append new _ }
-  $net rename $new
-  incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} { lappend clashes [$net getName] }
 }
-puts "final: $renamed nets renamed apart from instances of the same name"
+if {[llength $clashes]} {
+  error "final: [llength $clashes] nets share their names with instances: [lrange $clashes 0 9]"
+}
 
 # Database and DEF first, since extraction drops the router's patches
 write_db      $::env(OUTPUT_ODB)

@@ -14,8 +14,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_layer_parasitics
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG*}
-
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 

@@ -71,7 +71,7 @@ proc buffer_scan_clock {port master step} {
     set load $pin
     foreach point [path_points $x0 $y0 $x1 $y1 $step] {
       set buffer [get_full_name [insert_buffer -buffer_cell $master -load_pins [get_pins $load] \
-        -location $point -buffer_name scan_clock_repeater -net_name scan_clock_repeater]]
+        -location $point -buffer_name scan_clock_repeater -net_name scan_clock_wire]]
       set load $buffer/A
       incr inserted
     }

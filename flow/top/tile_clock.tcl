@@ -122,7 +122,7 @@ proc build_tile_branch {net_name column_master side_master trim_master step} {
     set y [expr {($ny + $sy) / 2.0}]
     set pins [list [$north getName]/clk [$south getName]/clk]
     set buffer [get_full_name [insert_buffer -buffer_cell $column_master -load_pins [get_pins $pins] \
-      -location [list $x $y] -buffer_name tile_clock_column_$column -net_name tile_clock_column_$column]]
+      -location [list $x $y] -buffer_name tile_clock_column_$column -net_name tile_clock_column_${column}_net]]
     lappend columns [list $column $x $y $buffer]
   }
 
@@ -136,7 +136,7 @@ proc build_tile_branch {net_name column_master side_master trim_master step} {
     if {![llength $loads]} continue
     set x [expr {$side eq "west" ? $mux_x - 2.0 : $mux_x + 2.0}]
     insert_buffer -buffer_cell $side_master -load_pins [get_pins $loads] -location [list $x $mux_y] \
-      -buffer_name tile_clock_$side -net_name tile_clock_$side
+      -buffer_name tile_clock_$side -net_name tile_clock_${side}_net
   }
 
   estimate_parasitics -placement

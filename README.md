@@ -33,9 +33,9 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
 | Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2, 56d36ab |
 | Core clock at SS, top after its clock trees | 909 ps | WNS -91.4 ps (placement estimate) | top-route-4, 69bdbbd |
-| Core clock at SS, top routed | 909 ps | WNS -125.3 ps, TNS -5,743 ps (own extraction; flat timing the same) | top-route-5, own-checks-2, df9f56a |
+| Core clock at SS, top routed | 909 ps | WNS -125.3 ps, TNS -5,743 ps (own extraction; sign-off and flat timing the same) | top-route-5, top-signoff-1, own-checks-2, df9f56a |
 | Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top routed -101.2 ps at SS, -71.4 ps at FF (2,938 endpoints flat) | tile-signoff-4 (567ed76), top-route-5 and own-checks-2 (df9f56a) |
-| Top core tree at SS | figure only | routed 520.7 to 862.6 ps, mean 708.2 ps; after the trees mean 601.0 ps | top-route-5 (df9f56a), top-route-4 (69bdbbd) |
+| Top core tree at SS | figure only | routed 520.7 to 862.6 ps, mean 708.2 ps; after the trees mean 601.1 ps | top-route-5 (df9f56a), top-route-4 (69bdbbd) |
 | Top routing | no overflow, then clean | 6,963 overflows at global route; 2,403 router violations after five passes; drc 18 of 21 rule items fail | top-route-5, top-signoff-1, df9f56a |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
@@ -71,7 +71,7 @@ structure entries written after it):
   net and are clocked about 100 ps after the mean, so the quad inputs miss hold at both corners; the
   trees' stage read the constraints before its own tree edits and so did not repair them (the probe with
   the constraints read again is committed for the next run, not in top-route-5); routed clock wires then
-  move the tree's mean from 601 to 712 ps at SS, unevenly.
+  move the tree's mean from 601 ps to 712 ps at SS at global route (708 ps routed, top-route-5), unevenly.
 - Supply: `VDD_TILE` is in pieces on the die (one for each tile column); `VDD` is fed by five bumps over
   the spine only, and drops 15.5% at the west strip.
 - Gate simulation: from a random start the tile reset is released until the first clock edge, and the
