@@ -322,6 +322,17 @@ produce the figure.
      - \-
      - \-
      - Project's own checks
+   * - top-cross-1
+     - hiz_top
+     - sign-off structure and crossings only, on top-route-5 (commit 82eda2f)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -373,7 +373,7 @@ entries). Per check, as the command printed it:
 - fail: structure (178 unread inputs: the reserved quad bits 255 to 167,
   since listed; ``hiz_top_cross`` passes it), crossings (no entries yet;
   with the entries of commit 82eda2f, 11 of 12 items pass in
-  ``hiz_top_cross``), grid and macros (``VDD_TILE`` in pieces), gatesim (22
+  top-cross-1, ``--out build/signoff/hiz_top_cross``), grid and macros (``VDD_TILE`` in pieces), gatesim (22
   of 22, the tile queue's assertions at time 0 from random starts), routing
   (2,403 router violations), ir (VDD 15.46%, VSS 10.67%), lvs (143 shorts,
   one open on ``VDD_TILE``, 1,520 n-wells reported without a tap), clocks
