@@ -9,8 +9,9 @@ Dalesman-HIZ Design Review
 The plan was reviewed against the requirements alone by working concrete
 cases through it, and every fault shown is listed below with its fix and the
 test or run that covers it. Rows R14 to R19 come from a second review of the
-revised plan, row R20 from the design of the tile's summary table, and rows
-R21 to R24 from the protocol models.
+revised plan, row R20 from the design of the tile's summary table, rows
+R21 to R24 from the protocol models, and rows R25 to R27 from the top's
+first full sign-off (top-signoff-1).
 Severity is critical (wrong data, or a missed target with no workaround),
 major or minor. A run named in the last column is one of the testbench runs
 (Dalesman-HIZ Design Specification, Section 9), and each of them passed at
@@ -254,3 +255,27 @@ both levels in bench-1.
        no result is wrong.
      - None yet. Groups without coverage could stay out of the scoreboard.
      - open
+   * - R25
+     - major
+     - From a random power-up state the tile reset is a register of the
+       power controller, released until the first clock edge, so the tiles'
+       registers run from their power-up values while the core reset pin is
+       low (gate simulation: the tile queue's assertions fail at time 0).
+     - The tile reset is also asserted by the core reset synchronizer's
+       output, as the clamp enable is.
+     - gatesim (every run, from three random starts and all ones)
+   * - R26
+     - major
+     - The status and reload request sent to the ring clock (tiles on,
+       busy, need load) were logic joining two core registers ahead of
+       their synchronizers, which can glitch into the first stage.
+     - Each leaves a core register of its own. The ring sees it one core
+       cycle later, which the four-phase handshake absorbs.
+     - crossings; ``commit_power``, ``core_reset``, ``ring``
+   * - R27
+     - minor
+     - The bench drove the scan capture from its sequence class, and in
+       the gate netlist the clock muxes' scan term is then never evaluated
+       again, so no flop saw a scan edge (gate simulation of ``ring``).
+     - The scan capture runs in a module process of the bench.
+     - gatesim (``ring``); the RTL runs are unchanged

@@ -680,6 +680,64 @@ module hiz_tb;
     end
   end
 
+  // Functional capture on the scan clock. Both functional clocks stop, the
+  // reset pins act without their synchronizers, and a ring byte still
+  // takes 3 cycles.
+  task scan_capture();
+    if (!quad_ready[0] || !quad_ready[1]) fail("quadc_ready low before the scan capture");
+    @(negedge core_clk);
+    core_clock_run = 1'b0;
+    @(negedge ring_clk);
+    ring_clock_run = 1'b0;
+    scan_mode      = 1'b1;
+    ring_in_valid  = 1'b0;
+    ring_in_data   = 8'd0;
+    #1;
+    core_rst_n = 1'b0;
+    repeat (3) scan_pulse();
+    for (int c = 0; c < 2; c++)
+      if (quad_ready[c] || vis_valid[c]) fail($sformatf("quad%0d_ready or vis%0d_valid after a reset on the scan clock", c, c));
+
+    // The reload and power-on run on the scan clock alone
+    core_rst_n = 1'b1;
+    #0.001;
+    if (quad_ready[0] || quad_ready[1]) fail("quadc_ready high as a core reset on the scan clock ends");
+    scan_pulse();
+    if (quad_ready[0] || quad_ready[1]) fail("quadc_ready high in the first scan cycle after a core reset");
+    for (int pulse = 0; pulse < 400 && !(quad_ready[0] && quad_ready[1]); pulse++) scan_pulse();
+    if (!quad_ready[0] || !quad_ready[1]) fail("quadc_ready did not return after a core reset on the scan clock");
+
+    ring_rst_n = 1'b0;
+    scan_pulse();
+    ring_rst_n = 1'b1;
+    scan_pulse();
+    ring_in_valid = 1'b1;
+    ring_in_data  = 8'h5a;
+    for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+      scan_pulse();
+      ring_in_valid = 1'b0;
+      ring_in_data  = 8'd0;
+      if (ring_out_valid != (edge_count == 3) || ring_out_data != ((edge_count == 3) ? 8'h5a : 8'h00))
+        fail($sformatf("ring output %b %h after %0d scan clock edges", ring_out_valid, ring_out_data, edge_count));
+    end
+  endtask
+
+  task scan_pulse();
+    #5 scan_clk = 1'b1;
+    #5 scan_clk = 1'b0;
+  endtask
+
+  // Scan capture runs in a module process, not in the sequence class. The
+  // simulator re-evaluates logic fed by a port only after a module process
+  // writes that port, and the clocks of the usual drivers are stopped here.
+  bit scan_capture_request = 1'b0;
+
+  always begin
+    wait (scan_capture_request);
+    scan_capture();
+    scan_capture_request = 1'b0;
+  end
+
   // ==========================================================================
   // Sequence steps and runs
   // ==========================================================================
@@ -1016,51 +1074,9 @@ module hiz_tb;
                test_name, accept_count, total_reads, total_writes, records_taken, cycle);
     endtask
 
-    // Functional capture on the scan clock. Both functional clocks stop, the
-    // reset pins act without their synchronizers, and a ring byte still
-    // takes 3 cycles.
     task scan_capture();
-      if (!quad_ready[0] || !quad_ready[1]) fail("quadc_ready low before the scan capture");
-      @(negedge core_clk);
-      core_clock_run = 1'b0;
-      @(negedge ring_clk);
-      ring_clock_run = 1'b0;
-      scan_mode      = 1'b1;
-      ring_in_valid  = 1'b0;
-      ring_in_data   = 8'd0;
-      #1;
-      core_rst_n = 1'b0;
-      repeat (3) scan_pulse();
-      for (int c = 0; c < 2; c++)
-        if (quad_ready[c] || vis_valid[c]) fail($sformatf("quad%0d_ready or vis%0d_valid after a reset on the scan clock", c, c));
-
-      // The reload and power-on run on the scan clock alone
-      core_rst_n = 1'b1;
-      #0.001;
-      if (quad_ready[0] || quad_ready[1]) fail("quadc_ready high as a core reset on the scan clock ends");
-      scan_pulse();
-      if (quad_ready[0] || quad_ready[1]) fail("quadc_ready high in the first scan cycle after a core reset");
-      for (int pulse = 0; pulse < 400 && !(quad_ready[0] && quad_ready[1]); pulse++) scan_pulse();
-      if (!quad_ready[0] || !quad_ready[1]) fail("quadc_ready did not return after a core reset on the scan clock");
-
-      ring_rst_n = 1'b0;
-      scan_pulse();
-      ring_rst_n = 1'b1;
-      scan_pulse();
-      ring_in_valid = 1'b1;
-      ring_in_data  = 8'h5a;
-      for (int edge_count = 1; edge_count <= 5; edge_count++) begin
-        scan_pulse();
-        ring_in_valid = 1'b0;
-        ring_in_data  = 8'd0;
-        if (ring_out_valid != (edge_count == 3) || ring_out_data != ((edge_count == 3) ? 8'h5a : 8'h00))
-          fail($sformatf("ring output %b %h after %0d scan clock edges", ring_out_valid, ring_out_data, edge_count));
-      end
-    endtask
-
-    task scan_pulse();
-      #5 scan_clk = 1'b1;
-      #5 scan_clk = 1'b0;
+      scan_capture_request = 1'b1;
+      wait (!scan_capture_request);
     endtask
 
     function real window_rate();

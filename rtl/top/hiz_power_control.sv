@@ -196,16 +196,36 @@ module hiz_power_control
   // --------------------------------------------------------------------------
   assign accept_enable = (state == STATE_RUN) & ~commit_pending & tiles_on_sync & loaded;
 
-  // The reset synchronizer output closes the clamps before the first clock edge
+  // The reset synchronizer output closes the clamps and holds the tiles in
+  // reset before the first clock edge, so no tile register runs from its
+  // power-up value while the core is in reset
   assign isolate      = ~scan_mode & (isolate_q | reset);
-  assign tile_rst_n   = scan_mode | ~tile_reset_q;
+  assign tile_rst_n   = scan_mode | ~(tile_reset_q | reset);
   assign credit_reset = reset | tile_reset_q;
 
-  assign need_load       = ~loaded & ~request_seen & ~reset;
-  assign status_on       = ~isolate_q & ~tile_reset_q;
+  // Outputs that cross to the ring clock each leave a register of their own,
+  // so no logic between two registers can glitch into a synchronizer
+  logic need_load_q;
+  logic status_on_q;
+  logic status_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      need_load_q   <= 1'b0;
+      status_on_q   <= 1'b0;
+      status_busy_q <= 1'b0;
+    end else begin
+      need_load_q   <= ~loaded & ~request_seen;
+      status_on_q   <= ~isolate_q & ~tile_reset_q;
+      status_busy_q <= commit_pending | commit_ack;
+    end
+  end
+
+  assign need_load       = need_load_q;
+  assign status_on       = status_on_q;
   assign status_isolated = isolate_q;
   assign status_idle     = block_idle_q;
   assign status_loaded   = loaded;
-  assign status_busy     = commit_pending | commit_ack;
+  assign status_busy     = status_busy_q;
 
 endmodule
