@@ -948,13 +948,20 @@ after placement.
 The top's grid is an M8 and M9 mesh under a staggered bump array, with
 separate bumps for ``VDD``, ``VDD_TILE`` and ``VSS``. Bumps are 50 um apart
 along a row and the rows 25 um apart, with each row offset by half a pitch.
-The array holds 5 ``VDD``, 44 ``VDD_TILE`` and 45 ``VSS`` bumps, each fed to
-the grid at 4 points on M9. ``VDD_TILE`` bumps lie over the tile rows and
-``VDD`` bumps over the spine and strips. Both rails share M8 and M9 so that
-M7 stays free for signals, M5 and M8 straps serve the top's own rows, and
-stacked vias run from M9 down to the tiles' M6 supply pins. The tiles' ``VDD``
-pins join ``VDD_TILE`` by an instance-pattern connection. The bump list is a
-generated file and names its generator.
+The outermost bump columns stand over the middle of the west and east
+strips, so the die spans 21 column steps plus one strip and the pads of
+those columns reach past the block's edge by up to half a strip. The array
+holds 10 ``VDD``, 40 ``VDD_TILE`` and 49 ``VSS`` bumps, each fed to the grid
+at 4 points on M9. ``VDD_TILE`` bumps lie over the tile rows, ``VDD`` bumps
+over the spine, and the strip columns alternate ``VDD`` and ``VSS`` from row
+to row. Both rails share M8 and M9 so that M7 stays free for signals. M5
+and M8 straps serve the top's own rows, with M8 pairs across the strips
+beside the tile rows, and stacked vias run from M9 down to the tiles' M6
+supply pins. The ``VDD_TILE`` straps on M8 over each result band run from
+the row's first tile to its last, so the switched rail is one net on the die
+and not one piece a tile column. The tiles' ``VDD`` pins join
+``VDD_TILE`` by an instance-pattern connection. The bump list is a generated
+file and names its generator.
 
 The static drop limit is 3% per rail at 1.25 times the peak workload. The drop
 is measured at the workload itself, so the limit there is 3 / 1.25 = 2.4%. A

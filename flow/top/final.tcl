@@ -42,15 +42,9 @@ foreach inst [$block getInsts] {
 }
 # The block has no supply pins of its own (its feed points are the bumps,
 # which sign-off reads from flow/top/hiz_top_bumps.toml), so the grid is
-# checked for pieces without requiring terminals. VDD_TILE is in pieces on
-# the die, one for each tile column (its M9 straps run north to south over
-# one column, and the bands' M8 straps stop within each tile), joined only
-# through the bumps; that check is reported rather than stopping the stage.
-foreach net {VDD VSS} {
+# checked for pieces without requiring terminals, each rail on its own.
+foreach net {VDD VSS VDD_TILE} {
   check_power_grid -net $net -dont_require_terminals
-}
-if {[catch {check_power_grid -net VDD_TILE -dont_require_terminals} message]} {
-  puts "final: WARNING VDD_TILE on the die: $message"
 }
 
 # Every tile output still reaches its clamp alone

@@ -106,16 +106,31 @@ puts [format "pdn: tile supply-free band %.3f to %.3f um from the tile origin" $
 # Bumps
 # ----------------------------------------------------------------------------
 # Staggered array, 50 um apart along a row, rows 25 um apart and shifted by
-# half a pitch, centred on the die with one row along the spine. Along each
-# row the rails alternate, VDD and VSS over the spine, VDD_TILE and VSS over
-# the tile rows. Each column (25 um apart) then holds one rail over the tile
-# rows, which fixes the M9 straps below.
+# half a pitch, with one row along the spine. The outermost columns stand
+# over the middle of the west and east strips, whose cells the spine's bumps
+# fed only through the strips' M5 over 50 um and more (top-signoff-1: 108 mV
+# of static drop on VDD there). The die is 21 column steps and one strip
+# wide, so pads on those columns reach past the block's edge by up to half a
+# strip; the bump array belongs to the chip above the block.
+# Inside the strips' columns the rails alternate from row to row (VDD and
+# VSS). Elsewhere, along each row the rails alternate VDD and VSS over the
+# spine, VDD_TILE and VSS over the tile rows, so each column (25 um apart)
+# holds one rail over the tile rows, which fixes the M9 straps below.
 set bump_pitch 50.0
 set bump_step  [expr {$bump_pitch / 2}]
 set bump_pad   16.0
-set columns    [expr {int(floor(($die_width - $bump_pad) / $bump_step)) + 1}]
-set bump_x0    [expr {($die_width - ($columns - 1) * $bump_step) / 2}]
+set tiles_west $die_width
+foreach inst $tiles {
+  set tiles_west [expr {min($tiles_west, [ord::dbu_to_microns [[$inst getBBox] xMin]])}]
+}
+set strip_west_middle [expr {($core_x + $tiles_west) / 2}]
+set columns    [expr {int(floor(($die_width - 2 * $strip_west_middle) / $bump_step + 1e-6)) + 1}]
+set bump_x0    $strip_west_middle
 set row_reach  [expr {int(floor((min($spine_middle, $die_height - $spine_middle) - $bump_pad / 2) / $bump_step))}]
+set last_column [expr {$columns - 1}]
+if {abs(($die_width - ($bump_x0 + $last_column * $bump_step)) - $bump_x0) > 1.0} {
+  error "pdn: the bump columns do not reach over both strips ([expr {$bump_x0 + $last_column * $bump_step}] um on a die of $die_width um)"
+}
 
 set bumps {}
 for {set row [expr {-$row_reach}]} {$row <= $row_reach} {incr row} {
@@ -123,11 +138,15 @@ for {set row [expr {-$row_reach}]} {$row <= $row_reach} {incr row} {
   set over_spine [expr {$y > $spine_bottom && $y < $spine_top}]
   for {set column [expr {(abs($row) + 1) % 2}]} {$column < $columns} {incr column 2} {
     set x [expr {$bump_x0 + $column * $bump_step}]
-    switch [expr {$column % 4}] {
-      0 { set net VDD_TILE }
-      1 { set net VSS }
-      2 { set net VSS }
-      3 { set net [expr {$over_spine ? "VDD" : "VDD_TILE"}] }
+    if {$column == 0 || $column == $last_column} {
+      set net [expr {(($row + $row_reach) / 2) % 2 ? "VSS" : "VDD"}]
+    } else {
+      switch [expr {$column % 4}] {
+        0 { set net VDD_TILE }
+        1 { set net VSS }
+        2 { set net VSS }
+        3 { set net [expr {$over_spine ? "VDD" : "VDD_TILE"}] }
+      }
     }
     lappend bumps [list $net $x $y]
   }
@@ -203,12 +222,38 @@ set spine_pairs [m8_set $spine_low $spine_high $spine_width $m8_spacing {VDD VSS
 
 puts "pdn: $spine_pairs M8 pairs along the spine"
 
+# Pairs across the west and east strips beside each tile row, outside the
+# row's result band (whose VDD_TILE straps cross the gaps below). The core
+# grid stops at the tiles, so these fall in the strips and the gaps alone,
+# where they join the strips' M5 to the M9 straps under the strips' bumps.
+set band_rows {}
+set strip_pairs 0
+foreach {row_low row_high band_side} [list $south_bottom $spine_bottom top $spine_top $north_top bottom] {
+  set tile_band_low  [expr {$band_side eq "top" ? $row_high - $band_high : $row_low + $band_low}]
+  set tile_band_high [expr {$band_side eq "top" ? $row_high - $band_low : $row_low + $band_high}]
+  lappend band_rows [list $tile_band_low $tile_band_high]
+  if {$band_side eq "top"} {
+    set low  [expr {$row_low + 2.0}]
+    set high [expr {$tile_band_low - 2.0}]
+  } else {
+    set low  [expr {$tile_band_high + 2.0}]
+    set high [expr {$row_high - 2.0}]
+  }
+  incr strip_pairs [m8_set $low $high $m8_width $m8_spacing {VDD VSS}]
+}
+puts "pdn: $strip_pairs M8 pairs across the strips"
+
 # M9 straps under the bump columns. A column that holds VDD over the spine
 # and VDD_TILE over the tiles gets one strap of each, 4 um either side.
 set m9_width 1.6
 set m9_straps {}
 for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$bump_x0 + $column * $bump_step}]
+  if {$column == 0 || $column == $last_column} {
+    # A strip's column: one strap of each rail, 3 um either side
+    lappend m9_straps [list VDD [expr {$x - 3.0}]] [list VSS [expr {$x + 3.0}]]
+    continue
+  }
   switch [expr {$column % 4}] {
     0 { lappend m9_straps [list VDD_TILE $x] }
     1 { lappend m9_straps [list VSS $x] }
@@ -268,6 +313,43 @@ puts "pdn: $band_pairs M8 pairs over each result band"
 pdngen
 
 # ----------------------------------------------------------------------------
+# VDD_TILE across the gaps
+# ----------------------------------------------------------------------------
+# pdngen trims each tile's band straps to its outermost M9 straps, so the
+# rail's columns met only through the bumps (top-signoff-1: VDD_TILE in four
+# pieces). Each band strap is drawn again from the row's first tile to its
+# last, across the gaps, where no other M8 shape lies at the band's height.
+set dbu [$block getDbUnitsPerMicron]
+set tile_net [$block findNet VDD_TILE]
+set spans [dict create]
+foreach swire [$tile_net getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+    if {[$wire getDX] < 10 * $dbu} continue
+    set key [list [$wire yMin] [$wire yMax]]
+    if {[dict exists $spans $key]} {
+      lassign [dict get $spans $key] low high
+      dict set spans $key [list [expr {min($low, [$wire xMin])}] [expr {max($high, [$wire xMax])}]]
+    } else {
+      dict set spans $key [list [$wire xMin] [$wire xMax]]
+    }
+  }
+}
+set bridge [odb::dbSWire_create $tile_net ROUTED]
+set m8 [[$block getTech] findLayer M8]
+set bridged 0
+dict for {key span} $spans {
+  lassign $key y_low y_high
+  lassign $span x_low x_high
+  odb::dbSBox_create $bridge $m8 $x_low $y_low $x_high $y_high STRIPE
+  incr bridged
+}
+if {$bridged == 0} {
+  error "pdn: no VDD_TILE band straps found to join"
+}
+puts "pdn: $bridged VDD_TILE band straps joined across the gaps"
+
+# ----------------------------------------------------------------------------
 # Grid check
 # ----------------------------------------------------------------------------
 # The platform gives M8 and M9 no resistance, so any drop analysis of this
@@ -277,7 +359,7 @@ pdngen
 # The cells are not placed yet, so only the grid's own shapes and the tiles
 # are checked. Each tile's switched rail is fed by its own bumps, so VDD_TILE
 # is checked tile by tile, for via stacks onto its pins and a bump over it.
-foreach net {VDD VSS} {
+foreach net {VDD VSS VDD_TILE} {
   check_power_grid -net $net -floorplanning -dont_require_terminals
 }
 

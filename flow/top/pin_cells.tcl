@@ -158,12 +158,13 @@ proc block_outer_strips {} {
 }
 
 # Cells fixed beside their pins that repair may resize go back to PLACED, so
-# legalization can move a grown cell off its neighbour. Clamps (dont_touch)
-# and the clock muxes stay fixed.
+# legalization can move a grown cell off its neighbour. Clamps (dont_touch),
+# the clock muxes and the tiles stay fixed.
 proc release_pin_cells {} {
   set released 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM" || [$inst isDoNotTouch]} continue
+    if {[[$inst getMaster] isBlock]} continue
     if {[string match *clock_mux* [$inst getName]]} continue
     $inst setPlacementStatus PLACED
     incr released
