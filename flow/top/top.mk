@@ -83,7 +83,7 @@ define top_openroad
 endef
 
 .PHONY: abstract-top synth-top floorplan-top place-top bumps-top early-top
-.PHONY: scan-top cts-top grt-top route-top final-top reports-top gds-top image-top top signoff-top
+.PHONY: scan-top cts-top grt-top route-top eco-top final-top reports-top gds-top image-top top signoff-top
 
 # ----------------------------------------------------------------------------
 # Tile abstract
@@ -185,8 +185,19 @@ grt-top: cts-top
 route-top: grt-top
 	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS),12)
 
-final-top: route-top
-	$(call top_openroad,6_final,flow/top/final.tcl,5_2_route,flow/common/reports.tcl flow/top/clamps.tcl,\
+# One repair round on the routed top: slew, setup and hold on its own
+# extraction, the changed nets routed again
+eco-top: route-top
+	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
+	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) ECO_ROUTE_ITERATIONS=2,12)
+
+# The repair round is left out of the default flow until it routes clean
+# (its first probe stopped in the detailed router, DRT checkConnectivity)
+TOP_ECO ?= 0
+TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_2_route)
+
+final-top: $(if $(filter 1,$(TOP_ECO)),eco-top,route-top)
+	$(call top_openroad,6_final,flow/top/final.tcl,$(TOP_ROUTED),flow/common/reports.tcl flow/top/clamps.tcl,\
 	  REPORT_DIR=$(TOP_REPORTS) OUTPUT_DEF=$(TOP_BUILD)/6_final.def \
 	  OUTPUT_VERILOG=$(TOP_BUILD)/6_final.v OUTPUT_SPEF=$(TOP_BUILD)/6_final.spef)
 
