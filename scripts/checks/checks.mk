@@ -12,6 +12,11 @@ CHECK_TILE_ODB    ?= build/hiz_tile/6_final.odb
 CHECK_TOP_ODB     ?= build/hiz_top/6_final.odb
 CHECK_TILE_CHAINS ?= build/hiz_tile/scan_chains.txt
 CHECK_TOP_CHAINS  ?= build/hiz_top/scan_chains.txt
+CHECK_TILE_GDS    ?= build/hiz_tile/6_final.gds
+CHECK_TOP_GDS     ?= build/hiz_top/6_final.gds
+
+# Python with the klayout module
+PYTHON_EXE        ?= /opt/eda/bin/python3
 
 # The top's shift runs on a chain model of the tiles, or with netlist on
 # the tile netlist (about eight times slower)
@@ -34,11 +39,12 @@ CHECK_FLAT         := env TILE_NETLIST=$(CHECK_FLAT_TILE_NETLIST) TOP_NETLIST=$(
                         FLAT_JOBS=$(CHECK_FLAT_JOBS) $(CHECKS)/flat_timing.sh
 
 .PHONY: checks-own check-clamps check-scan check-poweroff check-reset check-slvt check-floorplan-top check-flat
+.PHONY: check-tile-cell check-bad-tile-cell
 .PHONY: check-netlist-tile check-netlist-top check-bad-inputs
 .PHONY: check-bad-clamps check-bad-scan check-bad-poweroff check-bad-reset check-bad-slvt check-bad-floorplan
 .PHONY: check-flat-bad
 
-checks-own: check-clamps check-scan check-poweroff check-reset check-slvt check-floorplan-top check-flat
+checks-own: check-clamps check-scan check-poweroff check-reset check-slvt check-floorplan-top check-tile-cell check-flat
 
 # ----------------------------------------------------------------------------
 # Netlists of the final databases
@@ -78,6 +84,13 @@ check-floorplan-top:
 	$(CHECK_OPENROAD) $(CHECKS)/floorplan_targets.tcl $(CHECKS_BUILD)/floorplan/hiz_top.log \
 	  INPUT_ODB=$(CHECK_TOP_ODB)
 
+# The top's copy of the tile against the tile GDS that passed sign-off,
+# whose well check does not reach the taps inside the tile at the top
+check-tile-cell:
+	@mkdir -p $(CHECKS_BUILD)/tile_cell
+	$(PYTHON_EXE) $(CHECKS)/tile_cell.py $(CHECK_TOP_GDS) $(CHECK_TILE_GDS) > $(CHECKS_BUILD)/tile_cell/tile_cell.log 2>&1; \
+	  status=$$?; tail -n 1 $(CHECKS_BUILD)/tile_cell/tile_cell.log; exit $$status
+
 # Setup at SS and hold at FF in every mode, one sta run each
 check-flat:
 	$(CHECK_FLAT) $(CHECKS_BUILD)/flat
@@ -88,7 +101,7 @@ check-flat:
 # Each check runs on its final database with one edit from tests/cases and
 # must fail, on that fault
 check-bad-inputs: check-bad-clamps check-bad-scan check-bad-poweroff check-bad-reset check-bad-slvt check-bad-floorplan \
-                  check-flat-bad
+                  check-bad-tile-cell check-flat-bad
 
 # One edited copy: NAME, CASE, DATABASE
 define check_bad_copy
@@ -126,6 +139,10 @@ check-bad-floorplan:
 	$(CHECK_EXPECT_FAIL) floorplan 'u_tile5 is R0, expected MX' $(CHECKS_BAD)/floorplan.log -- \
 	  $(CHECK_OPENROAD) $(CHECKS)/floorplan_targets.tcl $(CHECKS_BAD)/floorplan_check.log \
 	  INPUT_ODB=$(CHECKS_BAD)/tile_orientation.odb
+
+check-bad-tile-cell:
+	$(CHECK_EXPECT_FAIL) tile_cell 'holds [0-9]+ tap cells, the tile GDS' $(CHECKS_BAD)/tile_cell.log -- \
+	  $(PYTHON_EXE) $(CHECKS)/tile_cell.py $(CHECK_TOP_GDS) $(CHECK_TILE_GDS) $(CHECKS_CASES)/tile_tap_removed.py
 
 # The flat netlist is edited in sta itself, and only the functional mode
 # at SS is run, since the edit is a setup fault
