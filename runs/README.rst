@@ -333,6 +333,72 @@ produce the figure.
      - \-
      - \-
      - Top clock trees and global route
+   * - top-rtl-2
+     - hiz_top
+     - sign-off bench, coverage, mutants and gate simulation on the RTL of c1d1bb1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 19,900 (synthesis)
+     - \-
+     - Top clock trees and global route
+   * - top-route-6
+     - hiz_top
+     - synthesis to GDS (8214f59)
+     - -215.6 (own extraction)
+     - -52,983
+     - -36.4 (SS), -36.9 (FF)
+     - 6,453
+     - 2,908 (router)
+     - 33,596
+     - \-
+     - Top clock trees and global route
+   * - top-eco-1
+     - hiz_top
+     - repair round probe on top-route-5 (stopped in the router, DRT checkConnectivity)
+     - -125.4 before
+     - \-
+     - -101.3 (SS), -71.4 (FF) before
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-eco-2
+     - hiz_top
+     - repair round probe on top-route-6 (router rerouted every net, 1,813,313 violations after pass 0; stopped)
+     - -215.6 before, -59.2 repair estimate
+     - \-
+     - -36.4 (SS), -36.9 (FF) before
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-signoff-2
+     - hiz_top
+     - full sign-off (SIGNOFF FAIL, 18 passed)
+     - -215.6
+     - -27,450
+     - -37.4 (SS), -76.5 (FF)
+     - 6,453
+     - 2,871 (router); drc 22 of 25 rule items fail
+     - 33,596
+     - 4,959 (cells)
+     - Top clock trees and global route
+   * - own-checks-3
+     - both
+     - the project's checks and their bad inputs on the final databases of top-route-6
+     - -215.6 (flat, SS)
+     - -74,853
+     - -57.1 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's own checks
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -152,3 +152,48 @@ instances). When these records were written the shift FF run and the bad
 inputs (``check-bad-inputs``, with the flat script's own bad input) had
 not finished; the flat script is therefore not yet seen to fail on its bad
 input, only on the design itself.
+
+6. On the final top of top-route-6 (own-checks-3)
+=================================================
+
+``make -k check-clamps check-scan check-poweroff check-reset check-slvt
+check-floorplan-top check-tile-cell``, then ``make check-flat`` and ``make
+-k check-bad-inputs``, on the final databases of tile-route-3 and
+top-route-6 (commit 8214f59).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - clamps
+     - PASS: 3,416 tile output pins, each reaching clamp inputs only
+   * - scan shift, tile and top
+     - PASS: tile 4 chains (longest 2,013 flops), top 36 chains, 256 bits
+       each, tiles as a chain model
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 1.66% of 33,596 cells
+   * - top floorplan targets
+     - PASS: tiles fixed, channels, pin sides and routing layers as planned
+   * - tile cell in the top GDS
+     - PASS: the top's ``hiz_tile`` equals the tile GDS, 1,520 tap cells
+   * - flat timing, func and iso
+     - FAIL: setup -215.6 ps at SS (1,631 endpoints), hold -57.1 ps at FF
+       (1,143 endpoints)
+   * - flat timing, shift
+     - FAIL at FF: hold -99.8 ps (622 endpoints); setup at SS passes
+       (+963.4 ps)
+
+Every bad input failed its check on its fault, the flat script's too
+(``FAIL flat_timing: 1 of 1 runs failed`` on the delay chain of
+tests/cases), so each check of the project is now seen to fail once. The
+tile-cell check stands in for sign-off's well check at the top, which
+reports the tiles' own 1,520 n-wells without a tap since it does not reach
+the tap cells inside the tile; its bad input removes one tap cell from the
+top's copy of the tile. Flat hold at FF reads 19 ps better than sign-off's
+-76.5 ps on the tile's views, which the next pass has to explain.

@@ -394,25 +394,148 @@ The top's own extraction (``make reports-top``) gives, in func: setup
 in shift, hold -108.1 ps at SS. The core tree is 520.7 to 862.6 ps at SS,
 mean 708.2 ps.
 
-7. Open
-=======
+7. RTL changes and the top's second pass: top-route-6
+=====================================================
 
-- Spine congestion (6,963 overflows, 2,403 router violations): cut the
-  horizontal demand along the spine at its source.
-- The quad input registers' clock gates (balance buffer net of 180 um) and
-  the trees' reading of the constraints before their edits: the latter is
-  fixed for the next run, the former not.
-- ``VDD_TILE`` in one piece (M8 straps across the gaps), and ``VDD`` bumps
-  or straps that reach the west and east strips.
-- Two RTL changes that sign-off's reports call for: the tile reset asserted
-  with the core reset synchronizer, and the joined status and acknowledge
-  registered before their synchronizers.
-- The tiles' fixed status kept through the top's placement.
-- Commit after d78431f: the tree scripts give inserted buffers and their
-  nets distinct names (top-route-5 needed 14 nets renamed in its final
-  stage), and the final stage now stops on any such clash instead of
-  renaming; that check failed on top-route-5's routed database (14 nets).
-  Neither change is in top-route-5.
+top-rtl-2 is ``signoff run signoff/hiz_top.toml --only
+lock,design,bench,coverage,mutants,gatesim`` on the RTL of commit c1d1bb1
+before its bench change: bench 16 of 16, coverage passes, and the top's
+mutants reach 26 of 30 (survivors 4, 19, 20 and 23), so their pending row
+went. Gate simulation on the synthesized netlist passed every run but
+``ring``, from every start::
+
+  ERROR cycle 9019 (8234000): quadc_ready high as a core reset on the scan clock ends
+
+Tracing the netlist showed no scan edge at the clock muxes' outputs: the
+bench drove ``scan_clk`` from its sequence class, and the netlist's mux
+term ``scan_mode & scan_clk`` reads only such variables, so the simulator
+never evaluated it again. The scan capture now runs in a module process of
+the bench (design review R27). The RTL changes are R25 (tile reset with
+the core reset synchronizer's output) and R26 (status and reload request
+each from a core register of their own).
+
+top-route-6 is ``make bumps-top route-top`` followed by ``make top`` on
+commits c1d1bb1 and 8214f59, from synthesis to GDS, 6 threads to global
+route and 12 for the detailed route. Beside the RTL it carries the grid
+of Section 7.7 of the Design Specification (bumps over the strips, M8
+across the strips, ``VDD_TILE`` joined across the gaps), the tiles kept
+fixed through placement, the trees' stage reading the constraints again
+after its edits (commit 1322c84) and the renamed tree nets (edd64a4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-5 (df9f56a)
+     - top-route-6 (8214f59)
+   * - After the trees, SS setup / FF hold
+     - -91.4 / -25.1 ps
+     - -10.7 / -63.1 ps
+   * - Core tree after the trees, SS
+     - mean 601.1 ps
+     - 495.6 to 697.0 ps, mean 582.3 ps
+   * - Global route overflow (M7)
+     - 6,963 (4,044)
+     - 6,453 (3,807)
+   * - At global route, SS setup / SS hold / FF hold
+     - -90.1 / -93.2 / -58.5 ps
+     - -257.0 / -10.0 / -35.2 ps
+   * - Router violations after each pass
+     - 21,323, 6,853, 5,589, 2,977, 2,403
+     - 21,586, 7,426, 5,674, 2,908 (four passes, 21, 20, 8 and 13 min)
+   * - Final, func: SS setup (TNS) / SS hold / FF hold
+     - -125.3 (-5,743) / -101.2 / -71.4 ps
+     - -215.6 (-52,983) / -36.4 / -36.9 ps
+   * - Final, shift: FF hold
+     - -108.1 ps (SS)
+     - -99.8 ps
+   * - Core tree routed, SS
+     - 520.7 to 862.6 ps, mean 708.2 ps
+     - 566.3 to 772.3 ps, mean 651.8 ps
+   * - Cells (taps and fill left out)
+     - 33,147
+     - 33,596
+
+The detailed route ran four passes with the end iteration at 3, not the
+five of top-route-5, whose fifth pass came from the limit being changed in
+the running process. The worst setup path now starts at the core reset
+synchronizer and ends at a result buffer's clock gate enable. Reading the
+constraints again after the tree edits let the trees' stage repair the
+port hold misses (routed FF hold -36.9 ps against -71.4 ps), while setup
+fell to -257 ps at global route as the routed clock wires moved the tree,
+and no stage after the trees repairs it.
+
+8. Repair on the routed database: top-eco-1 and top-eco-2
+=========================================================
+
+``flow/top/eco.tcl`` is a repair round on the routed top. Its first probe
+(top-eco-1, 4 threads, on top-route-5's routed database) showed why no
+stage after the trees had repaired what sign-off reads: extracted in a
+session with both corners, the parasitics reached the fast corner alone.
+The slow corner's clock network then read 404 ps against sign-off's 709 ps,
+and setup read +52.2 ps where sign-off read -125.3 ps. With the SPEF
+written and read into each corner, its figures equal sign-off's (-125.4
+ps setup at SS, -101.3 and -71.4 ps hold at SS and FF). It then inserted
+28 buffers for slew, once the scan ports were set free (their nets carry
+many of the slew misses, since the constraints hold them constant), and
+652 hold buffers (hold -85.6 to -20.8 ps on its estimate). Its detailed
+route ran for about 50 minutes and stopped::
+
+  Error: checkConnectivity break, net ring_in_data[4]
+
+on a port net whose input buffer had only changed threshold flavour. Such
+swaps now keep their wires.
+
+top-eco-2 ran the corrected script on top-route-6's routed database (6
+threads, one route iteration): 54 buffers for slew, 425 flavour swaps and
+12 upsizes for setup (-215.6 to -59.2 ps on its own estimate), 5 hold
+buffers, 807 nets unrouted. The router did not keep the other wires: it
+assigned tracks to every net again (185,231 vertical wires) and its first
+pass ended with 1,813,313 violations, so the run was stopped. The round is
+therefore left out of the default flow (``TOP_ECO = 0``) and top-route-6's
+routed database goes to the final stage unrepaired.
+
+9. Second full sign-off: top-signoff-2
+======================================
+
+``signoff run signoff/hiz_top.toml -j 8 --out build/signoff/hiz_top_full
+--record`` on the final database and GDS of top-route-6 (commit 8214f59,
+bench from c1d1bb1); its drc check alone took 81 minutes:
+
+- pass: lock, size, structure, design, equiv, coverage, placement, bench
+  (16 of 16), rtl, parasitics, corners, power (96.54 mW), exceptions,
+  constrained, sdc, mutants (26 of 30), goals, faults;
+- grid, macros and gatesim pass every item of their own (22 of 22
+  gate runs), and fail only on their pending rows, since removed;
+- open: crossings (11 of 12, see below), routing (2,871 router
+  violations), ir (VDD 4.51%, VSS 4.32%, VDD_TILE 3.83%, against 15.46%
+  and 10.67% before), lvs (175 shorts; the tiles' wells, see Project's Own
+  Checks), drc (22 of 25 rule items), slack (setup -215.6 ps at SS, hold
+  -76.5 ps at FF), clocks (port skew 71.5 ps, clock slew 197 ps) and
+  electrical (283 slew pins at SS, worst on ``scan_mode``);
+- fail: levels (the tile's report predates the top RTL change);
+- verdict **SIGNOFF FAIL hiz_top**: 18 passed.
+
+The crossings item that fails names ``u_core_reset_sync.stage2`` in the
+synchroniser entry; since the status and reload request leave registers
+of their own, that flop reaches no synchronizer, and the entry is
+corrected after the run without a run of its own.
+
+10. Open
+========
+
+- Spine congestion (6,453 overflows, 2,871 router violations) and the
+  M7 rows over the tile edges, whose cause in the router is not known.
+- A repair round that routes: the router rerouted every net in
+  top-eco-2, so the next try destroys every signal wire and routes the
+  whole top again from the global route's guides after the repair.
+- Setup at SS after global route (-257 ps): the routed clock moves the
+  tree, and the worst paths start at the core reset synchronizer.
+- ``scan_mode``'s net, held constant by the constraints, is never
+  buffered for slew.
+- IR: M8 across the strips beside the result bands, where the worst VDD
+  drop now is.
+- The tile's sign-off to be run again for the levels check.
 
 Earlier open list
 -----------------

@@ -139,7 +139,7 @@ reason = "ring requests into the core: commit request and tiles-on, each through
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_power.commit_ack", "u_power.need_load", "u_power.status_busy", "u_power.status_on",
-          "u_power.status_loaded", "u_power.status_idle", "u_power.status_isolated", "u_core_reset_sync.stage2"]
+          "u_power.status_loaded", "u_power.status_idle", "u_power.status_isolated"]
 reason = "core acknowledge and status into the ring, each from a register of its own through the two-stage handshake and status synchronizers"
 
 [[crossing]]

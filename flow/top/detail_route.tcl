@@ -16,12 +16,11 @@ if {![grt::have_routes]} {
   error "detail_route: $::env(INPUT_ODB) holds no global route"
 }
 
-# An end iteration of 3, which in this OpenROAD runs passes 0 to 4: on
-# commit bd18eba they left 21,323, 6,853, 5,589, 2,977 and 2,403
-# violations (24, 23, 9, 13 and 11 minutes at 12 threads). With the spine's
-# horizontal overflow from global route the route converges slowly, and
-# the remaining violations stand at sign-off. Twelve threads, fixed, so
-# runs repeat.
+# An end iteration of 3 runs passes 0 to 3: on commit 8214f59 they left
+# 21,586, 7,426, 5,674 and 2,908 violations (21, 20, 8 and 13 minutes at
+# 12 threads). With the spine's horizontal overflow from global route the
+# route converges slowly, and the remaining violations stand at sign-off.
+# Twelve threads, fixed, so runs repeat.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
   -droute_end_iter       3 \

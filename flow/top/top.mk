@@ -189,7 +189,7 @@ route-top: grt-top
 # extraction, the changed nets routed again
 eco-top: route-top
 	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
-	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) ECO_ROUTE_ITERATIONS=2,12)
+	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) ECO_ROUTE_ITERATIONS=1,6)
 
 # The repair round is left out of the default flow until it routes clean
 # (its first probe stopped in the detailed router, DRT checkConnectivity)
