@@ -1160,7 +1160,9 @@ The project's own scripts add a shift simulation through every scan chain, a
 four-state simulation in which no control output is unknown after reset, the
 power-off simulation of Section 5.3, and flat timing across both levels.
 
-The RTL is frozen at commit d40d4d8, once both levels passed their bench,
-coverage and mutant runs on it and the tile passed its full sign-off. A later
+The RTL was frozen at commit d40d4d8, once both levels passed their bench,
+coverage and mutant runs on it and the tile passed its full sign-off. The
+top's first full sign-off then called for two changes (design review R25
+and R26), made in commit c1d1bb1, at which the RTL is frozen again. A later
 change to the RTL needs a reason from a report, a review or a failing test,
 and names it in its commit.
