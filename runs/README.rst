@@ -399,6 +399,17 @@ produce the figure.
      - \-
      - \-
      - Project's own checks
+   * - tile-signoff-5
+     - hiz_tile
+     - full sign-off again on tile-route-3's database, after the top RTL change (SIGNOFF PASS, 27 passed)
+     - +8.2
+     - 0
+     - +1.0 (FF)
+     - \-
+     - clean
+     - 37,236 (synthesis)
+     - 6,873 (cells)
+     - Tile sign-off
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -77,8 +77,9 @@ level (top-signoff-2 on the database of top-route-6):
   reach the tap cells inside the hardened tile. This is a limit of the sign-off command; the project's
   check `make check-tile-cell` stands in and shows that the top's tile cell equals the tile GDS that
   passed the tile's sign-off, tap cells included.
-- The tile's sign-off report predates the top RTL change of commit c1d1bb1, so the levels check fails
-  until the tile sign-off is run again.
+- The tile's sign-off report predated the top RTL change of commit c1d1bb1, so the levels check failed
+  in top-signoff-2; the tile's sign-off has since passed again (tile-signoff-5) and the top's has not
+  run since.
 - Flat timing across both levels (own-checks-3) fails as sign-off does; every project check, the flat
   script included, failed on its bad input.
 
