@@ -409,7 +409,7 @@ produce the figure.
      - clean
      - 37,236 (synthesis)
      - 6,873 (cells)
-     - Tile sign-off
+     - Tile full sign-off
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -82,3 +82,10 @@ rebuilt, levels, goals, faults and record not applicable.
 Hold at FF is 1.0 ps, which leaves none of the 4 to 6 ps that flat timing
 reads worse inside a block than the block alone. The top's flat timing
 check is the place where that is judged.
+
+tile-signoff-5 is ``signoff run signoff/hiz_tile.toml -j 4 --out
+build/signoff/hiz_tile_full`` on tile-route-3's database again, after the
+top RTL change of commit c1d1bb1, which the tile report lists among its
+inputs (top-signoff-2's levels check failed on that). **SIGNOFF PASS
+hiz_tile**, 27 checks passed, figures as tile-signoff-3 (setup +8.153 ps,
+hold +1.042 ps, 10.02 mW).
