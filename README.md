@@ -40,17 +40,17 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Top routing | no overflow, then clean | 6,453 overflows at global route; 2,908 router violations after four passes; drc 22 of 25 rule items fail | top-route-6, top-signoff-2, 8214f59 |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
-| Top cells | about 15,000 planned | 19,900 synthesized, 26,628 placed, 33,596 routed | top-route-6 |
+| Top cells | about 15,000 planned | 19,900 synthesized, 26,628 placed, 33,596 routed | top-route-6, 8214f59 |
 | Tile aspect | 1.2:1 | 1.200 (125.388 x 104.490 um) | tile-place-1 |
 | Tile utilization | 54% final | 54.4% routed | tile-signoff-2, 56d36ab |
 | Tile M6 reserved for the top | a third | 32.9 of 104.5 um of height | tile-place-1 |
 | Top channels | at most 12 um | 11.880 spine, 11.808 strips, 4.050 edges, 3.924 to 4.068 gaps | top-place-3 |
-| SLVT share | at most 28% | tile 20.01%, top 1.66% (final databases) | own-checks-3 |
-| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top VDD 4.51%, VSS 4.32%, VDD_TILE 3.83% (sign-off's top share 1.8%) | tile-signoff-2, top-signoff-2 |
+| SLVT share | at most 28% | tile 20.01%, top 1.66% (final databases) | own-checks-3, 8214f59 |
+| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top VDD 4.51%, VSS 4.32%, VDD_TILE 3.83% (sign-off's top share 1.8%) | tile-signoff-2 (56d36ab), top-signoff-2 (8214f59) |
 | Tile power, workload at TT | figure only | 10.02 mW (clock 2.64 mW, leakage 0.14 mW) | tile-signoff-2 |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | ci_tile_cov, ci_top_cov, d40d4d8 |
-| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-3 |
-| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-3 |
+| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-3, 8214f59 |
+| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-3, 8214f59 |
 | Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 26 of 30 | tile-signoff-2, top-rtl-2 and top-signoff-2 (c1d1bb1) |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
