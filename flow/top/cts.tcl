@@ -119,6 +119,18 @@ align_tile_branch core_clk core_clock BUFx4_ASAP7_75t_L 22.0
 # its reset paths 113 ps short of hold.
 clock_early core_clk {u_core_reset_sync.*} 0.0
 
+# Moved up, the pair hangs on an upper tree net about 100 um across
+# (top-signoff-2: 197 ps of clock slew at stage1 at TT), so one buffer
+# beside the pair drives both clock pins.
+set sync_pins [get_pins {u_core_reset_sync.stage1*/CLK u_core_reset_sync.stage2*/CLK}]
+if {[llength $sync_pins] != 2} {
+  error "cts: [llength $sync_pins] clock pins on the core reset synchronizer"
+}
+set sync_box [[[sta::sta_to_db_pin [lindex $sync_pins 0]] getInst] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $sync_pins \
+  -location [list [ord::dbu_to_microns [$sync_box xMin]] [ord::dbu_to_microns [$sync_box yMin]]] \
+  -buffer_name core_reset_sync_clock -net_name core_reset_sync_clock_net
+
 # ----------------------------------------------------------------------------
 # Ring tree latency
 # ----------------------------------------------------------------------------
@@ -155,8 +167,13 @@ read_sdc $::env(SDC_FILE)
 
 # The scan chains were stitched after placement's electrical repair, so
 # their wires (a scan input reached its first flop across the die with a
-# 1.7 ns slew) are repaired here, with every other net
+# 1.7 ns slew) are repaired here, with every other net. The functional
+# constraints hold scan_mode at 0, and repair passes a constant net by
+# (top-signoff-2: 2.88 ns of slew on its synthesis buffers), so it is set
+# free for this repair alone.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -16,14 +16,14 @@ if {![grt::have_routes]} {
   error "detail_route: $::env(INPUT_ODB) holds no global route"
 }
 
-# An end iteration of 3 runs passes 0 to 3: on commit 8214f59 they left
-# 21,586, 7,426, 5,674 and 2,908 violations (21, 20, 8 and 13 minutes at
-# 12 threads). With the spine's horizontal overflow from global route the
-# route converges slowly, and the remaining violations stand at sign-off.
-# Twelve threads, fixed, so runs repeat.
+# An end iteration of 10 runs passes 0 to 10 at most; the router stops
+# sooner once no violation is left. On commit 8214f59, with the spine's
+# horizontal overflow from global route, passes 0 to 3 left 21,586, 7,426,
+# 5,674 and 2,908 violations (21, 20, 8 and 13 minutes), and the route
+# converged too slowly for more. Twelve threads, fixed, so runs repeat.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -droute_end_iter       3 \
+  -droute_end_iter       10 \
   -output_drc            $reports/5_2_route_drc.rpt \
   -drc_report_iter_step  10 \
   -verbose               1

@@ -30,11 +30,11 @@ file mkdir $reports
 # adjustment of 0.25 the placed top overflowed 34,000 times, 20,000 of them
 # on M6 in the bands; with M6 and M7 taken in full (their 64 nm pitch leaves
 # the detailed router room) and M4 and M5 at 0.15, 10,600 after three
-# congestion iterations. Many of the rest are the gcells that straddle a
-# tile edge, which the tile's obstruction leaves without capacity although
-# the pins there are reachable; the route is therefore allowed to finish
-# with congestion after five iterations (with thirty, one run spent over 20
-# minutes in them without a report), and the detailed route judges it.
+# congestion iterations. The router leaves the gcell rows along each tile's
+# link edge without vertical capacity (below), so every net into a band
+# counts there; the route is therefore allowed to finish with congestion
+# after five iterations (with thirty, one run spent over 20 minutes in them
+# without a report), and the detailed route judges it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2    0.25
 set_global_routing_layer_adjustment M3    0.2
@@ -56,7 +56,28 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "global_route: $ndr_nets nets back on the default rule"
 
+# The global router halves a layer's capacity over a macro's obstruction
+# on the layer below wherever the layer's default via is wider than 0.8 of
+# its pitch, to leave room for such vias. Over the tiles that halved M6 in
+# the result bands (M5 is blocked below) and M7 over the rest, where no net
+# can drop a via. The default vias are named for the router alone, with
+# VIA67 and VIA78 left out so that M6 and M7 keep their tracks. On the
+# trees' database of top-route-6 the overflow on M2 to M6 fell from 3,084
+# to 176 (5 congestion iterations each); M7 kept its count in the gcell rows
+# along each tile's link edge, where the router gives no vertical capacity
+# although no shape lies on M7 there. The names are removed before the
+# database is written.
 pin_access
+
+set default_vias {}
+foreach via [[ord::get_db_tech] getVias] {
+  if {[$via getName] in {VIA67 VIA78}} continue
+  if {[odb::dbStringProperty_find $via OR_DEFAULT] ne "NULL"} {
+    error "global_route: [$via getName] already carries OR_DEFAULT"
+  }
+  lappend default_vias [odb::dbStringProperty_create $via OR_DEFAULT 1]
+}
+
 global_route \
   -congestion_iterations   5 \
   -congestion_report_file  $reports/5_1_grt_congestion.rpt \
@@ -66,15 +87,32 @@ global_route \
 estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
-# No repair at this stage
+# Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics routes each new buffer again at once,
-# and in this congestion each such route is a maze search: one session was
-# still in repair_design after 22 minutes (its stack in the global router's
-# maze route under RepairDesign::makeRepeater), and an earlier one in setup
-# repair after 25. The trees' stage repaired slew, capacitance, setup and
-# hold on placement parasitics; what the routed parasitics leave is read at
-# sign-off and stands in its pending list.
+# The routed clock wires move the trees and the routed nets outgrow their
+# placement estimate (top-route-7 at this point: setup -217.5 ps at SS, hold
+# -11.4 ps at FF). New and resized cells are routed again incrementally.
+# Earlier, with the spine overflowing, each new buffer's route was a maze
+# search and repair did not end in 25 minutes. Hold comes last: a setup
+# pass after it removed 17 buffers, among them hold buffers on the quad
+# inputs, which then missed hold by 33.6 ps at FF.
+report_corners $reports/5_1_grt_before {slow fast}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG*}
+
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/5_1_grt_congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -84,4 +122,7 @@ report_trees   $reports/5_1_grt_trees.rpt {slow fast}
 report_cells   $reports/5_1_grt_cells.rpt
 report_design_area
 
+foreach property $default_vias {
+  odb::dbProperty_destroy $property
+}
 write_db $::env(OUTPUT_ODB)
