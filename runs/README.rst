@@ -410,6 +410,50 @@ produce the figure.
      - 37,236 (synthesis)
      - 6,873 (cells)
      - Tile full sign-off
+   * - top-grt-probe-1
+     - hiz_top
+     - global route alone on top-route-6's trees database, stock default vias and VIA67 and VIA78 left out
+     - \-
+     - \-
+     - \-
+     - 6,872 stock; 5,065 (M2 to M6 176)
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-route-7
+     - hiz_top
+     - trees to GDS on top-route-6's placement (e1a0d64)
+     - -81.6 (own extraction)
+     - -1,135
+     - -3.1 (SS), -5.1 (FF); shift -51.5 (FF)
+     - 4,983 (M2 to M6 172)
+     - 141 (router)
+     - 33,202
+     - \-
+     - Top clock trees and global route
+   * - top-signoff-3
+     - hiz_top
+     - full sign-off (SIGNOFF FAIL, 21 passed; crossings and levels fail only on stale pending rows, since removed)
+     - -38.8
+     - \-
+     - -6.1 (SS), -43.8 (FF); shift -62.7 (FF)
+     - 4,983
+     - 141 (router); drc 6 of 9 rule items fail
+     - 33,202
+     - \-
+     - Top clock trees and global route
+   * - own-checks-4
+     - both
+     - the project's checks on the final databases of top-route-7
+     - -96.9 (flat, SS)
+     - \-
+     - -21.5 (flat, FF); shift -51.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's own checks
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

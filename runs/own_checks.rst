@@ -197,3 +197,54 @@ reports the tiles' own 1,520 n-wells without a tap since it does not reach
 the tap cells inside the tile; its bad input removes one tap cell from the
 top's copy of the tile. Flat hold at FF reads 19 ps better than sign-off's
 -76.5 ps on the tile's views, which the next pass has to explain.
+
+7. On the final top of top-route-7 (own-checks-4)
+=================================================
+
+``make checks-own`` on the final databases of tile-route-3 and top-route-7
+(commit e1a0d64). No check script changed since own-checks-3, whose bad
+inputs each failed their check, so the bad inputs were not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - clamps
+     - PASS: 3,416 tile output pins, each reaching clamp inputs only
+   * - scan shift, tile and top
+     - PASS: tile 4 chains (longest 2,013 flops), top 36 chains, 256 bits
+       each, tiles as a chain model
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 1.90% of 33,194 cells
+   * - top floorplan targets
+     - PASS: 11 channels, widest 11.880 um; 5,449 signal pins on their
+       planned edges; 38,996 signal nets on M7 and below
+   * - tile cell in the top GDS
+     - PASS: the top's ``hiz_tile`` equals the tile GDS, 1,520 tap cells
+   * - flat timing, func
+     - FAIL: setup -96.9 ps at SS (70 endpoints, worst from
+       ``u_tile7/u_queue/link_credit`` to ``u_steer.credit_count[31]``),
+       hold -21.5 ps at FF (1,438 endpoints, worst from ``dc0_rd_data[45]``
+       into the tile's write stage)
+   * - flat timing, iso
+     - FAIL: setup -86.7 ps at SS (65 endpoints, quad inputs into the
+       steering's destination registers), hold -21.5 ps at FF
+   * - flat timing, shift
+     - FAIL at FF: hold -51.5 ps (569 endpoints, ring-to-core copies);
+       setup at SS passes (+1,096.1 ps)
+
+Flat timing and sign-off (on the tile's views) now disagree in both
+directions. Flat setup finds a credit return from a tile into the
+steering's credit counter at -96.9 ps, which the top's view of the tile
+times at -38.8 ps or better; flat hold at FF finds depth-cache returns
+inside the tile (-21.5 ps), which neither level's own sign-off sees, while
+sign-off's top hold at FF (-43.8 ps on 848 endpoints, at the quad and scan
+inputs) reads worse than flat. Both point at the tile views' boundary
+figures and the budgets of the ports that cross it; they are not yet
+explained.

@@ -521,21 +521,184 @@ synchroniser entry; since the status and reload request leave registers
 of their own, that flop reaches no synchronizer, and the entry is
 corrected after the run without a run of its own.
 
-10. Open
+10. Global route over the tiles, and repair after it: top-route-7
+=================================================================
+
+The overflow along the spine came from the global router, not from the
+design. Wherever a layer's default via is wider than 0.8 of its pitch, the
+router halves that layer's capacity in every gcell over a macro's
+obstruction on the layer below, to leave room for such vias. On ASAP7 that
+holds for M3 to M7 (VIA67 and VIA78 are 54 nm across, on a 64 nm pitch),
+so over the tiles M6 in the result bands lost half its tracks (the tile
+blocks M5 everywhere) and M7 lost half over the tile's M6 obstruction.
+No net can drop a via there, since the layer below is the tile's. The
+router then kept the quad buses and the configuration in the spine, whose
+M2, M4 and M6 read 92, 93 and 84% at global route. Two probes of the
+global route alone on top-route-6's trees database (top-grt-probe-1, 7
+threads each, five
+congestion iterations, no timing) differ only in the router's default
+vias, which the second names without VIA67 and VIA78:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - Overflow, stock default vias
+     - 824
+     - 48
+     - 642
+     - 137
+     - 1,433
+     - 3,788
+     - 6,872
+   * - Overflow, VIA67 and VIA78 left out
+     - 33
+     - 8
+     - 29
+     - 58
+     - 48
+     - 4,889
+     - 5,065
+
+The M7 count stays in five gcell rows along the tiles' link edges, where
+the congestion report gives each crossing a vertical capacity of 0 on
+every layer (``capacity:0 usage:1``) although no shape lies on M7 there.
+Its cause in the router is still not known; the detailed router reads
+real tracks there, and the count is not a shortage of M7.
+``flow/top/global_route.tcl`` now names the default vias for the router
+alone and removes the names before the database is written.
+
+top-route-7 is ``make grt-top`` and then ``make route-top`` on commit
+e1a0d64, from the placed database of top-route-6 (placement unchanged).
+Besides the global route it carries three changes:
+
+- the trees' stage sets ``scan_mode`` free for its electrical repair, so
+  its net gets buffers (top-signoff-2: 2.88 ns of slew on its synthesis
+  buffers);
+- the core reset synchronizer's two flops, moved up the tree to the mean,
+  get one clock buffer beside them (top-signoff-2: 197 ps of clock slew on
+  the upper net they hung on);
+- the global route stage repairs slew, setup and hold on its own
+  parasitics, with hold last. A first run with a setup pass after hold
+  (on the same commit but for that pass) ended at -151.1 ps setup (TNS
+  -413 ps) and -33.6 ps hold at FF, since that pass had removed hold
+  buffers on the quad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-6 (8214f59)
+     - top-route-7 (e1a0d64)
+   * - After the trees, SS setup / FF hold (TNS)
+     - -10.7 / -63.1 ps
+     - -5.5 / -25.6 ps (-328 ps)
+   * - Global route overflow (M2 to M6; M7)
+     - 6,453 (2,646; 3,807)
+     - 4,983 (172; 4,811)
+   * - At global route, before repair: SS setup (TNS) / SS hold / FF hold
+     - -257.0 / -10.0 / -35.2 ps
+     - -217.5 (-30,838) / +10.9 / -11.4 ps
+   * - After repair at global route: SS setup (TNS) / SS hold / FF hold
+     - no repair
+     - -138.1 (-1,833) / +7.5 / +2.2 ps
+   * - Router violations after each pass
+     - 21,586, 7,426, 5,674, 2,908 (passes 0 to 3)
+     - 11,667, 1,955, 1,324, 248, 192, 190, 142, then 141 in passes 7 to 10
+   * - Detailed route, 12 threads
+     - 62 minutes
+     - 54 minutes (16, 21, 6 and 4 for passes 0 to 3)
+   * - Final, func: SS setup (TNS) / SS hold / FF hold
+     - -215.6 (-52,983) / -36.4 / -36.9 ps
+     - -81.6 (-1,135) / -3.1 / -5.1 ps
+   * - Final, shift: SS hold / FF hold (TNS)
+     - -37.0 / -99.8 ps
+     - -8.2 / -51.5 ps (-3,618 ps)
+   * - Slew lines over the limit in the func report, SS
+     - 283
+     - 69
+   * - Core tree routed, SS
+     - 566.3 to 772.3 ps, mean 651.8 ps
+     - 565.8 to 758.8 ps, mean 643.1 ps
+   * - Cells (taps and fill left out); SLVT
+     - 33,596; 1.7%
+     - 33,202; 1.9%
+
+Every one of the 141 violations that the router leaves lies at the
+north or south die edge (y = 0.25 or 228.7 um), on M5 (131) and M3 (10):
+a depth-cache pin, which stands straight outside its tile pin, and the
+first wire from it sit one track beside a VSS strap of the outer strip's
+M5 grid (for example ``dc5_wr_data[122]`` at x = 195.8 um, the same pin
+in every tile). The fix belongs to the pin or grid plan (a pin never on
+the track beside a strap), which reruns placement.
+
+The worst setup paths run from ``quad1_data[14]`` and ``quad1_data[1]``
+into the steering's destination registers (``tile_q``): hold repair put
+its delay on the input net ahead of the branch to the tile hash, so the
+hash paths carry the quad data registers' hold buffers. Next come the
+core reset synchronizer into the south result buffer's output clock gate
+(-38.8 ps) and ``vis0_ready`` and ``vis1_ready`` into the result buffers'
+output clock gates, whose clock pins sit high in the tree. Shift hold
+misses are the ring-to-core copies (``u_ring_config.committed`` to the
+rows' ``cfg`` registers) and ring outputs, which share ``scan_clk`` in
+shift and are repaired only at the trees' stage on placement estimates.
+The slew lines left are ``scan_en`` at clock gate SE pins and the clock
+pins of four clock gates.
+
+top-signoff-3 is ``signoff run signoff/hiz_top.toml -j 8 --out
+build/signoff/hiz_top_full --record`` on the final database and GDS of
+top-route-7 (commit e1a0d64). Verdict **SIGNOFF FAIL hiz_top**, 21 passed:
+grid, macros, gatesim (22 of 22), bench (16 of 16), mutants, equiv,
+placement, power (96.15 mW) and the rest pass; crossings (12 of 13) and
+levels fail only on their pending rows, which nothing fails any more and
+which are removed; open are routing (141 violations), ir (VDD 4.36%, VSS
+4.16%, VDD_TILE 3.83%), lvs (10 shorts at the die edges; the tiles'
+wells), drc (6 of 9 rule items: the die-edge pins, wide M6 and M7 straps
+and the grid's V8 arrays), slack (setup -38.8 ps at SS, hold -43.8 ps at
+FF, shift hold -62.7 ps at FF), clocks (port skew 67.8 ps, clock slew
+95.9 ps) and electrical (69 slew pins at SS).
+
+top-eco-3 is ``make eco-top`` (6 threads) on top-route-7's routed
+database. Its repair on the routed top's own extraction (read as SPEF into
+each corner) gave 7 buffers for slew on 17 nets and 7 flavour swaps for
+setup (-81.6 to -38.8 ps on its estimate, the worst then the south result
+buffer's output clock gate), and no hold buffer (hold stayed at -5.0 ps,
+RSZ-0064). 64 nets lost their wires. The detailed router then assigned
+tracks to every net again (172,886 vertical wires, as in a full route), as
+in top-eco-2, so the run was stopped in its first pass: at that cost the
+round must destroy every signal wire after the repair and route the whole
+top from its guides (about 55 minutes at 12 threads), which did not fit
+beside the sign-off run of this sitting.
+
+11. Open
 ========
 
-- Spine congestion (6,453 overflows, 2,871 router violations) and the
-  M7 rows over the tile edges, whose cause in the router is not known.
-- A repair round that routes: the router rerouted every net in
-  top-eco-2, so the next try destroys every signal wire and routes the
-  whole top again from the global route's guides after the repair.
-- Setup at SS after global route (-257 ps): the routed clock moves the
-  tree, and the worst paths start at the core reset synchronizer.
-- ``scan_mode``'s net, held constant by the constraints, is never
-  buffered for slew.
-- IR: M8 across the strips beside the result bands, where the worst VDD
-  drop now is.
-- The tile's sign-off to be run again for the levels check.
+- The 141 router violations at the die edges: depth-cache pins on the
+  track beside a VSS strap of the outer strips' M5 grid. The pin or grid
+  plan changes, so placement is run again.
+- The gcell rows along the tiles' link edges, where the global router
+  gives no vertical capacity (4,811 of its 4,983 overflows), cause not
+  known.
+- Setup at SS (-81.6 ps): the quad inputs' hold buffers sit ahead of the
+  branch to the tile hash; a hold fix on the data registers' branch alone
+  (``insert_buffer -load_pins``) would free the hash paths. Clock gates of
+  the result buffers and the core reset synchronizer follow (-38.8 ps).
+- Shift hold at FF (-51.5 ps): the ring-to-core copies and ring outputs
+  on ``scan_clk`` are repaired only at the trees' stage, on placement
+  estimates.
+- A repair round that routes (top-eco-3): destroy every signal wire after
+  the repair and route the whole top from its guides.
+- IR (top-signoff-3): VDD 4.36%, VSS 4.16%, VDD_TILE 3.83% against the
+  top's 1.8%; the grid, not the routing, sets these figures.
+- Port skew at the port registers and the last slew misses (``scan_en`` at
+  clock gate SE pins).
 
 Earlier open list
 -----------------
