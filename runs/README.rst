@@ -432,6 +432,17 @@ produce the figure.
      - 33,202
      - \-
      - Top clock trees and global route
+   * - top-eco-3
+     - hiz_top
+     - repair round probe on top-route-7 (router assigned tracks to every net again; stopped in its first pass)
+     - -81.6 before, -38.8 repair estimate
+     - \-
+     - -3.1 (SS), -5.1 (FF) before
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
    * - top-signoff-3
      - hiz_top
      - full sign-off (SIGNOFF FAIL, 21 passed; crossings and levels fail only on stale pending rows, since removed)
