@@ -10,8 +10,9 @@ The plan was reviewed against the requirements alone by working concrete
 cases through it, and every fault shown is listed below with its fix and the
 test or run that covers it. Rows R14 to R19 come from a second review of the
 revised plan, row R20 from the design of the tile's summary table, rows
-R21 to R24 from the protocol models, and rows R25 to R27 from the top's
-first full sign-off (top-signoff-1).
+R21 to R24 from the protocol models, rows R25 to R27 from the top's
+first full sign-off (top-signoff-1), and row R28 from the sign-off of the
+routed top (top-signoff-4).
 Severity is critical (wrong data, or a missed target with no workaround),
 major or minor. A run named in the last column is one of the testbench runs
 (Dalesman-HIZ Design Specification, Section 9), and each of them passed at
@@ -279,3 +280,14 @@ both levels in bench-1.
        again, so no flop saw a scan edge (gate simulation of ``ring``).
      - The scan capture runs in a module process of the bench.
      - gatesim (``ring``); the RTL runs are unchanged
+   * - R28
+     - major
+     - The synchronized core reset reached every core register and clock
+       gate of the top in one cycle. From the synchronizer beside the
+       ``core_rst_n`` pin in the west strip to the south east buffer's
+       clock gate the path crossed the die through about 690 ps of buffers
+       and logic, and missed setup by 107.5 ps at SS (382 endpoints).
+     - A local reset stage in each unit, asserted with the synchronized
+       reset and released one edge later. The long path now ends at a
+       stage flop's reset pin with a full cycle.
+     - slack (setup at SS); ``core_reset``, ``commit_power``, gatesim

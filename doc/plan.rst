@@ -615,9 +615,18 @@ copy that the handshake holds still.
 
 Three reset synchronizers (``hiz_reset_sync``) serve ``core_rst_n`` in the
 core domain, ``ring_rst_n`` in the ring domain and ``core_rst_n`` in the ring
-domain. They hold the only flops with an asynchronous reset, and
-``scan_mode`` bypasses them. What each reset does inside the block is listed
-below.
+domain. The synchronized core reset reaches the power controller, the idle
+registers and the output masks directly. The steering, each link stage, each
+result station, each east buffer and phase counter and each configuration
+copy take it through a local reset stage (``hiz_reset_stage``) of their own,
+which asserts with the synchronized reset and releases one edge after it, so
+every register behind a stage leaves reset on the same edge. The stages let
+the reset cross the die in a full cycle to a flop instead of reaching the
+far registers and clock gates in one cycle through logic. They and the
+synchronizers hold the only flops with an asynchronous reset, and
+``scan_mode`` bypasses both. The output masks open one cycle before the
+registers behind them leave reset, and those registers still hold their
+idle values then. What each reset does inside the block is listed below.
 
 ============  ==============================================================
 Reset         Effect
@@ -1165,4 +1174,5 @@ coverage and mutant runs on it and the tile passed its full sign-off. The
 top's first full sign-off then called for two changes (design review R25
 and R26), made in commit c1d1bb1, at which the RTL is frozen again. A later
 change to the RTL needs a reason from a report, a review or a failing test,
-and names it in its commit.
+and names it in its commit. The local reset stages (design review R28) are
+such a change, with the setup report of the routed top as its reason.

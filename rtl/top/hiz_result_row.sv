@@ -7,6 +7,7 @@ module hiz_result_row
 (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_mode,
   input  logic                            scan_en,
   output logic [TILES/2-1:0]              res_slot,
   input  logic [TILES/2-1:0]              res_valid,
@@ -31,8 +32,17 @@ module hiz_result_row
   logic               slot_next;
   logic [PHASE_W-1:0] arriving_source;
 
+  logic phase_reset;
+
+  hiz_reset_stage u_phase_reset (
+    .clk       (clk),
+    .rst_in    (reset),
+    .scan_mode (scan_mode),
+    .rst       (phase_reset)
+  );
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (phase_reset) begin
       phase <= '0;
     end else begin
       phase <= phase + 1'b1;
@@ -52,9 +62,18 @@ module hiz_result_row
   assign chain_data[0]  = '0;
 
   for (genvar t = 0; t < ROW_TILES; t++) begin : g_station
+    logic station_reset;
+
+    hiz_reset_stage u_reset (
+      .clk       (clk),
+      .rst_in    (reset),
+      .scan_mode (scan_mode),
+      .rst       (station_reset)
+    );
+
     hiz_result_station u_station (
       .clk            (clk),
-      .reset          (reset),
+      .reset          (station_reset),
       .slot_next      (slot_next),
       .res_slot       (res_slot[t]),
       .res_valid      (res_valid[t]),
@@ -70,12 +89,20 @@ module hiz_result_row
   // East buffer
   // --------------------------------------------------------------------------
   logic buffer_idle;
+  logic buffer_reset;
+
+  hiz_reset_stage u_buffer_reset (
+    .clk       (clk),
+    .rst_in    (reset),
+    .scan_mode (scan_mode),
+    .rst       (buffer_reset)
+  );
 
   hiz_east_buffer #(
     .SOURCES (ROW_TILES)
   ) u_buffer (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (buffer_reset),
     .scan_en    (scan_en),
     .in_valid   (chain_valid[ROW_TILES]),
     .in_data    (chain_data[ROW_TILES]),

@@ -223,9 +223,18 @@ module hiz_top
   logic [TILES-1:0][LINK_W-1:0] link_data;
   logic [TILES-1:0]             link_credit;
 
+  logic steer_reset;
+
+  hiz_reset_stage u_steer_reset (
+    .clk       (core_clock),
+    .rst_in    (core_reset),
+    .scan_mode (scan_mode),
+    .rst       (steer_reset)
+  );
+
   hiz_quad_steer u_steer (
     .clk           (core_clock),
-    .reset         (core_reset),
+    .reset         (steer_reset),
     .credit_reset  (credit_reset),
     .scan_en       (scan_en),
     .accept_enable (accept_enable),
@@ -244,9 +253,18 @@ module hiz_top
   assign quad1_ready = steer_ready[1] & ~core_reset;
 
   for (genvar t = 0; t < TILES; t++) begin : g_link
+    logic stage_reset;
+
+    hiz_reset_stage u_reset (
+      .clk       (core_clock),
+      .rst_in    (core_reset),
+      .scan_mode (scan_mode),
+      .rst       (stage_reset)
+    );
+
     hiz_link_stage u_stage (
       .clk        (core_clock),
-      .reset      (core_reset),
+      .reset      (stage_reset),
       .scan_en    (scan_en),
       .bus_select ({bus_select[1][t], bus_select[0][t]}),
       .bus_data   (bus_data),
@@ -272,6 +290,7 @@ module hiz_top
   hiz_result_row u_north_results (
     .clk        (core_clock),
     .reset      (core_reset),
+    .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .res_slot   (res_slot[ROW_TILES-1:0]),
     .res_valid  (res_valid[ROW_TILES-1:0]),
@@ -286,6 +305,7 @@ module hiz_top
   hiz_result_row u_south_results (
     .clk        (core_clock),
     .reset      (core_reset),
+    .scan_mode  (scan_mode),
     .scan_en    (scan_en),
     .res_slot   (res_slot[TILES-1:ROW_TILES]),
     .res_valid  (res_valid[TILES-1:ROW_TILES]),
@@ -318,9 +338,26 @@ module hiz_top
   logic [CFG_W-1:0] north_cfg;
   logic [CFG_W-1:0] south_cfg;
 
+  logic north_config_reset;
+  logic south_config_reset;
+
+  hiz_reset_stage u_north_config_reset (
+    .clk       (core_clock),
+    .rst_in    (core_reset),
+    .scan_mode (scan_mode),
+    .rst       (north_config_reset)
+  );
+
+  hiz_reset_stage u_south_config_reset (
+    .clk       (core_clock),
+    .rst_in    (core_reset),
+    .scan_mode (scan_mode),
+    .rst       (south_config_reset)
+  );
+
   hiz_config_copy u_north_config (
     .clk       (core_clock),
-    .reset     (core_reset),
+    .reset     (north_config_reset),
     .scan_en   (scan_en),
     .load      (config_load),
     .committed (committed_config),
@@ -329,7 +366,7 @@ module hiz_top
 
   hiz_config_copy u_south_config (
     .clk       (core_clock),
-    .reset     (core_reset),
+    .reset     (south_config_reset),
     .scan_en   (scan_en),
     .load      (config_load),
     .committed (committed_config),
