@@ -199,6 +199,7 @@ puts [format "pdn: rows start %.3f um beyond the tiles" $halo_y]
 # of them or covers them by 0.2 um.
 set m8_width   1.6
 set m8_spacing 1.0
+set band_margin 1.0
 
 # One narrow pair along each outer strip, from the core edge to just over the
 # tile halo
@@ -238,6 +239,25 @@ foreach {row_low row_high band_side} [list $south_bottom $spine_bottom top $spin
 }
 puts "pdn: $strip_pairs M8 pairs across the strips"
 
+# Pairs across the strips and gaps at the height of each row's result band,
+# in the band's VSS slots between the bridged VDD_TILE straps (drawn below),
+# VDD and VSS in turn. Without them the strips' M5 carried the band's cells
+# over 22 um from the nearest M8 strap (top-signoff-4: VDD 4.78% at y 87.5
+# um in the west strip, VSS 4.54% under its own bump there).
+set slot_pitch [expr {2 * ($m8_width + $m8_spacing)}]
+set band_slots 0
+foreach {row_low band_side} [list $south_bottom top [expr {$spine_top}] bottom] {
+  if {$band_side eq "top"} {
+    set low [expr {$row_low + $tile_height - $band_high + $band_margin}]
+  } else {
+    set low [expr {$row_low + $band_low + $band_margin + $m8_width + $m8_spacing}]
+  }
+  set slots [expr {int(floor(($band_high - $band_low - 2 * $band_margin + $m8_spacing) / $slot_pitch))}]
+  set high  [expr {$low + ($slots - 1) * $slot_pitch + $m8_width + 0.1}]
+  incr band_slots [m8_set $low $high $m8_width [expr {$slot_pitch - $m8_width}] {VDD VSS}]
+}
+puts "pdn: $band_slots M8 pairs across the strips at the result bands"
+
 # M9 straps under the bump columns. M9 is thin in sign-off's resistances
 # (about 0.4 ohm a square), so one 1.6 um strap a rail dropped about 6 ohm
 # over the 25 um between a bump row and the next, and each rail's drop
@@ -256,22 +276,46 @@ set m9_width 2.0
 set m9_straps {}
 for {set column 0} {$column < $columns} {incr column} {
   set x [expr {$bump_x0 + $column * $bump_step}]
-  if {$column == 0 || $column == $last_column} {
-    set shift [expr {$column == 0 ? 0.0 : -0.5}]
-    foreach dx {-4.5 -1.5} { lappend m9_straps [list VDD [expr {$x + $shift + $dx}]] }
-    foreach dx {1.5 4.5}   { lappend m9_straps [list VSS [expr {$x + $shift + $dx}]] }
+  if {$column == 0} {
+    foreach dx {-4.5 0.0} { lappend m9_straps [list VDD [expr {$x + $dx}]] }
+    lappend m9_straps [list VSS [expr {$x + 4.5}]]
+    continue
+  }
+  if {$column == $last_column} {
+    lappend m9_straps [list VSS [expr {$x - 0.52 - 4.5}]]
+    foreach dx {0.0 4.5} { lappend m9_straps [list VDD [expr {$x - 0.52 + $dx}]] }
     continue
   }
   switch [expr {$column % 4}] {
     0 - 1 - 2 {
       set net [expr {$column % 4 == 0 ? "VDD_TILE" : "VSS"}]
-      foreach dx {-3.0 0.0 3.0} { lappend m9_straps [list $net [expr {$x + $dx}]] }
+      foreach dx {-4.5 0.0 4.5} { lappend m9_straps [list $net [expr {$x + $dx}]] }
     }
     3 {
-      foreach dx {-5.5 -2.5} { lappend m9_straps [list VDD_TILE [expr {$x + $dx}]] }
-      foreach dx {2.5 5.5}   { lappend m9_straps [list VDD [expr {$x + $dx}]] }
+      foreach dx {-7.0 -2.5} { lappend m9_straps [list VDD_TILE [expr {$x + $dx}]] }
+      foreach dx {2.5 7.0}   { lappend m9_straps [list VDD [expr {$x + $dx}]] }
     }
   }
+}
+
+# A VDD_TILE strap near each tile's middle. Sign-off draws a tile's whole
+# current from its M6 pins at the tile's middle, and a tile whose middle
+# lay 24 um from the nearest via stack read 3.6% (u_tile2, top-signoff-4)
+# against 0.6% beside a stack. Where the middle falls in a VSS column, the
+# column's strap nearest to it changes to VDD_TILE.
+foreach inst $tiles {
+  set box [$inst getBBox]
+  set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set nearest 0
+  for {set index 1} {$index < [llength $m9_straps]} {incr index} {
+    if {abs([lindex $m9_straps $index 1] - $middle) < abs([lindex $m9_straps $nearest 1] - $middle)} { set nearest $index }
+  }
+  lassign [lindex $m9_straps $nearest] net x
+  if {$net eq "VDD_TILE" && abs($x - $middle) <= 2.5} continue
+  if {$net ne "VSS" || abs($x - $middle) > 2.5} {
+    error "pdn: no VDD_TILE strap can stand over the middle of [$inst getName]"
+  }
+  lset m9_straps $nearest 0 VDD_TILE
 }
 set core_right [ord::dbu_to_microns [$core xMax]]
 foreach strap $m9_straps {
@@ -312,7 +356,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # belong to one macro grid per orientation, with offsets from the tile's
 # lower edge. The band lies at the bottom of an R0 tile and at the top of an
 # MX one.
-set band_margin 1.0
 set band_span   [expr {$band_high - $band_low - 2 * $band_margin}]
 set band_pitch  [expr {2 * ($m8_width + $m8_spacing)}]
 set band_pairs  [expr {int(floor(($band_span + $m8_spacing) / $band_pitch))}]
