@@ -4,11 +4,18 @@
 # The stages after the trees repair nothing: repair on global-route
 # parasitics routes each new buffer at once in a congested maze, and one
 # such session ran past 22 minutes. This round works on the routed top
-# instead: it extracts the routed wires, repairs slew, capacitance and
-# fanout, then setup and hold at both corners, legalizes the new and resized
-# cells alone, takes the wires off every net whose pins changed or moved,
-# routes those nets globally and then in detail, and extracts again for its
-# report.
+# instead, once for each mode that SDC_FILE gives: it extracts the routed
+# wires, repairs slew, capacitance and fanout, then hold at both corners,
+# legalizes the new and resized cells alone, takes the wires off every net
+# whose pins changed or moved, routes those nets globally and then in
+# detail, and extracts again for its report.
+#
+# ECO_NAME           prefix of the stage's reports
+# ECO_FREE_PORTS     port=value pairs held by case analysis, set free for
+#                    the electrical repair alone
+# ECO_HOLD_MARGIN    hold margin in ps
+# ECO_CLOCK_SLEW     register clock pin slew target in ps at the slow
+#                    corner, 0 for none
 
 source flow/common/timing.tcl
 source flow/top/sdc_read.tcl
@@ -25,6 +32,7 @@ set_layer_parasitics
 
 set block   [ord::get_db_block]
 set reports $::env(REPORT_DIR)
+set name    $::env(ECO_NAME)
 file mkdir $reports
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG*}
@@ -47,35 +55,57 @@ hold_tile_outputs
 # in sign-off's parasitics. Extracted in a session with two corners, the
 # parasitics reached the fast corner alone (the slow corner's clock network
 # read 404 ps where sign-off reads 709 ps), so the SPEF is read into each.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/5_3_eco_before.spef
-read_spef -corner slow $reports/5_3_eco_before.spef
-read_spef -corner fast $reports/5_3_eco_before.spef
+extract_routed $reports/${name}_before.spef
 
 # Port budgets on these parasitics (flow/top/sdc_read.tcl)
 read_sdc_on_parasitics $::env(SDC_FILE) {
-  read_spef -corner slow $reports/5_3_eco_before.spef
-  read_spef -corner fast $reports/5_3_eco_before.spef
+  read_spef -corner slow $reports/${name}_before.spef
+  read_spef -corner fast $reports/${name}_before.spef
 }
-report_corners $reports/5_3_eco_before {slow fast}
+report_corners $reports/${name}_before {slow fast}
+report_check_types -max_slew -max_capacitance -violators > $reports/${name}_before_electrical.rpt
 puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Cells and nets before repair
 # ----------------------------------------------------------------------------
-# Every placed cell is locked, so legalization moves only new cells; each
-# cell's master and place are kept to find the nets that change.
+# Every placed cell is locked, so legalization moves only new cells. Each
+# cell's master and place and each net's pins are kept to find the wires
+# that no longer fit: a removed buffer joins two nets under one name.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set locked [dict create]
-set before [dict create]
+set cells  [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     dict set locked [$inst getName] 1
   }
+}
+set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets [$net getName] [net_pins $net]
 }
 
 # Cells this stage locked go back to PLACED (repair may have removed some)
@@ -87,28 +117,81 @@ proc unlock_cells {locked} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # New nets are estimated by the incremental global route
 global_route -start_incremental -allow_congestion
 
-# The scan ports are constants in the functional constraints, so repair
-# would pass their nets by, as it did in every stage before (top-signoff-1:
-# scan_mode alone carried 42 of the 236 pins over the slew limit). They are
-# set free for the electrical repair alone.
-set scan_ports [get_ports {scan_mode scan_en scan_clk}]
-unset_case_analysis $scan_ports
-repair_design
-set_case_analysis 0 $scan_ports
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -repair_tns 0
+# Clock leaves whose register pins are over the slew target get a stronger
+# driver. The tree builder sized its leaf buffers on estimated wires, and
+# some long leaves read up to 95 ps at TT after extraction, against
+# sign-off's 60 ps. Trunk nets are left as they are: a stronger trunk
+# buffer moves the latency of a whole branch.
+set clock_slew $::env(ECO_CLOCK_SLEW)
+if {$clock_slew > 0} {
+  set upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![get_property $pin is_register_clock]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $clock_slew} continue
+    # The drive grows with the slew's excess, up to the largest buffer
+    regexp {x(\d+)} [$master getName] -> drive
+    set bigger ""
+    foreach size {12f 16f 24} {
+      set candidate [regsub {x\d+[a-z]*_} [$master getName] "x${size}_"]
+      if {[string trimright $size f] <= $drive || [[ord::get_db] findMaster $candidate] eq "NULL"} continue
+      set bigger $candidate
+      if {[string trimright $size f] >= $drive * $worst / $clock_slew} break
+    }
+    if {$bigger eq ""} {
+      puts [format "eco: clock net %s at %.1f ps has no larger driver than %s" [$net getName] $worst [$master getName]]
+      continue
+    }
+    puts [format "eco: clock net %s at %.1f ps, %s to %s" [$net getName] $worst [$master getName] $bigger]
+    replace_cell [[$driver getInst] getName] $bigger
+    incr upsized
+  }
+  puts "eco: $upsized clock drivers upsized"
+}
+
+# Ports under case analysis hold their nets constant, so repair would pass
+# them by, as it did in every stage before (top-signoff-1: scan_mode alone
+# carried 42 of the 236 pins over the slew limit). They are set free for the
+# electrical repair alone. The margins cover the new nets, which repair
+# sees without wires.
+set free_ports {}
+foreach pair $::env(ECO_FREE_PORTS) {
+  lassign [split $pair =] port value
+  lappend free_ports $port $value
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin 10 -cap_margin 10
+foreach {port value} $free_ports {
+  set_case_analysis $value [get_ports $port]
+}
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # Locked again, except the resized cells, for the legalization; new cells
 # are placed and free
 unlock_cells $locked
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locked $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  set cell [$inst getName]
+  if {[dict exists $locked $cell] && [lindex [dict get $cells $cell] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -116,44 +199,50 @@ detailed_placement
 unlock_cells $locked
 check_placement -verbose
 
-# Nets that reach a new, resized or moved cell lose their wires. A swap
-# between threshold flavours keeps the cell's layout and its wires, and the
-# first probe of this round, which rerouted such nets too, stopped in the
-# detailed router on a port net (DRT checkConnectivity, ring_in_data[4]).
+# ----------------------------------------------------------------------------
+# Wires that no longer fit
+# ----------------------------------------------------------------------------
+# A net loses its wires when its pins changed, or when one of its cells is
+# new, moved or of another footprint. A swap between threshold flavours
+# keeps the cell's layout and its wires, and the first probe of this round,
+# which rerouted such nets too, stopped in the detailed router on a port net
+# (DRT checkConnectivity, ring_in_data[4]).
 proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
   return $base
 }
 
 set added 0
-set resized 0
-set touched [dict create]
+set changed [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set cell [$inst getName]
   set box  [$inst getBBox]
-  if {![dict exists $before $name]} {
+  if {![dict exists $cells $cell]} {
     incr added
   } else {
-    lassign [dict get $before $name] master x y
+    lassign [dict get $cells $cell] master x y
     if {$x == [$box xMin] && $y == [$box yMin] &&
         [footprint $master] eq [footprint [[$inst getMaster] getName]]} continue
-    incr resized
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
+  dict set changed $cell 1
 }
+
 set unrouted 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set stale [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$stale} break
+    set stale [dict exists $changed [[$iterm getInst] getName]]
+  }
+  if {!$stale} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unrouted
   }
 }
-puts "eco: $added cells added, $resized resized or moved, $unrouted nets unrouted for routing again"
+puts "eco: $added cells added, [expr {[dict size $changed] - $added}] resized or moved, $unrouted nets unrouted for routing again"
 global_connect
 global_route -end_incremental -allow_congestion
 
@@ -161,10 +250,11 @@ global_route -end_incremental -allow_congestion
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 # The router keeps the other wires and works on the unrouted nets and the
-# regions that hold violations. Twelve threads, fixed, so runs repeat.
+# regions that hold violations. Six threads, fixed, so runs repeat.
+set_thread_count 6
 detailed_route \
   -droute_end_iter       $::env(ECO_ROUTE_ITERATIONS) \
-  -output_drc            $reports/5_3_eco_drc.rpt \
+  -output_drc            $reports/${name}_drc.rpt \
   -drc_report_iter_step  10 \
   -verbose               1
 set violations [detailed_route_num_drvs]
@@ -173,16 +263,14 @@ puts "eco: $violations routing violations after the last iteration"
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $reports/5_3_eco.spef
-read_spef -corner slow $reports/5_3_eco.spef
-read_spef -corner fast $reports/5_3_eco.spef
-report_corners $reports/5_3_eco {slow fast}
-report_cells   $reports/5_3_eco_cells.rpt
+extract_routed $reports/${name}.spef
+report_corners $reports/$name {slow fast}
+report_cells   $reports/${name}_cells.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${name}_electrical.rpt
 puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
 
 write_db $::env(OUTPUT_ODB)
 if {$violations > 0} {
-  puts "eco: WARNING $violations routing violations remain, listed in $reports/5_3_eco_drc.rpt"
+  puts "eco: WARNING $violations routing violations remain, listed in $reports/${name}_drc.rpt"
 }

@@ -185,14 +185,25 @@ grt-top: cts-top
 route-top: grt-top
 	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS),12)
 
-# One repair round on the routed top: slew, setup and hold on its own
-# extraction, the changed nets routed again
-eco-top: route-top
-	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
-	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) ECO_ROUTE_ITERATIONS=1,6)
+# Repair rounds on the routed top, shift mode first and functional last:
+# slew, clock leaves and hold on each round's own extraction, the changed
+# nets routed again. Shift keeps 10 ps of hold for the functional round's
+# resizing.
+TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=8 ECO_CLOCK_SLEW=60
 
-# The repair round is left out of the default flow until it routes clean
-# (its first probe stopped in the detailed router, DRT checkConnectivity)
+eco-top: route-top
+	$(call top_openroad,5_3_1_eco_shift,flow/top/eco.tcl,5_2_route,$(TOP_SHIFT_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
+	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_1_eco_shift \
+	  ECO_FREE_PORTS='scan_mode=1' ECO_HOLD_MARGIN=10,6)
+	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_1_eco_shift,$(TOP_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
+	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_eco \
+	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=5,6)
+
+# The repair rounds are left out of the default flow until they route
+# clean. On top-route-8 the shift round's detailed route had 609,788
+# violations at 30% of its first pass, where the unchanged database has none
+# at 20%, and each pass walks the whole die (about 40 minutes on six
+# threads).
 TOP_ECO ?= 0
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_2_route)
 
