@@ -509,6 +509,72 @@ produce the figure.
      - 34,733
      - \-
      - Top clock trees and global route
+   * - top-signoff-4 (drc)
+     - hiz_top
+     - drc on top-route-8's GDS (2ea05f6): pass on 249 sampled windows of 1,242
+     - \-
+     - \-
+     - \-
+     - \-
+     - pass (107,175 markers only in rules that stock blocks break)
+     - 34,733
+     - \-
+     - Top clock trees and global route
+   * - top-func-9
+     - hiz_top
+     - lock, design, bench, coverage, mutants on the R28 RTL (7fc83af): mutants 25 of 30 against 26, the rest pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-ir-probe-1
+     - hiz_top
+     - drop analysis of top-route-8 with a changed grid: VDD 4.78% to 1.47%, VSS 3.49%, VDD_TILE 3.27%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-eco-probe-1
+     - hiz_top
+     - shift repair round on top-route-8: detailed route diverged (609,788 violations at 30% of the first pass), stopped
+     - \-
+     - \-
+     - -44.1 to +10.0 shift (before routing)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-cts-probe-1
+     - hiz_top
+     - tree stage alone on top-route-8's gated database: port registers up to 68 ps after the mean; the port register step stopped (EST-0104)
+     - +14.0 (placement estimate)
+     - 0
+     - -17.4 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
+   * - top-route-9
+     - hiz_top
+     - synthesis to the scan stitch on the R28 RTL (7fc83af), stopped there at the end of the session
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Top clock trees and global route
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -14,13 +14,16 @@ The design is **not signed off**. The tile is routed to GDS and its full sign-of
 (tile-signoff-3, on commit 56d36ab, recorded in `runs/signoff.csv`; rebuilt from an empty build folder and
 signed off again with the same figures in tile-signoff-4, tile-signoff-5 and tile-signoff-6). The top is
 routed to GDS with the tile's GDS merged and no router violation (top-route-8, commit bebfe9c). Sign-off's
-checks that ran on it (top-signoff-4, in parts) leave setup, shift hold, slew, static drop, port skew and the
-tiles' wells open, each listed in `signoff/pending` with its figure; its drc has not run. The last complete
-sign-off of the top (top-signoff-3, on the earlier top-route-7) ended in SIGNOFF FAIL.
+checks that ran on it (top-signoff-4, in parts) pass drc on 249 sampled windows of the die and leave setup,
+shift hold, slew, static drop, port skew and the tiles' wells open, each listed in `signoff/pending` with its
+figure. The last complete sign-off of the top (top-signoff-3, on the earlier top-route-7) ended in SIGNOFF
+FAIL. The RTL and the top's grid have changed since top-route-8 (below), and the top has not yet been
+routed on them.
 
 The RTL was frozen at commit d40d4d8. Two changes followed with reasons from the first full sign-off of
-the top (design review R25 and R26, commit c1d1bb1), and the RTL is frozen again at c1d1bb1. A later RTL
-change needs a reason from a report, a review or a failing test.
+the top (design review R25 and R26, commit c1d1bb1). A third, local reset stages in the top's units
+(design review R28, commit 7fc83af), follows from top-signoff-4's setup misses on the core reset's paths
+across the die. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -40,6 +43,7 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Top core tree at SS | figure only | routed 547.4 to 807.7 ps, mean 658.2 ps | top-route-8 (bebfe9c) |
 | Top routing | no overflow, then clean | 5,421 overflows at global route (118 on M2 to M6; 5,303 on M7 in the gcell rows along the tiles' spine-side edges); 0 router violations after nine passes, sign-off's routing check clean | top-route-8, top-signoff-4, bebfe9c |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
+| Top DRC | clean | pass on 249 of 1,242 sampled windows (107,175 markers only in rules that stock blocks break) | top-signoff-4 (drc), top-route-8, bebfe9c |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
 | Top cells | about 15,000 planned | 19,900 synthesized, 27,409 placed, 34,733 routed | top-route-8, bebfe9c |
 | Tile aspect | 1.2:1 | 1.200 (125.388 x 104.490 um) | tile-place-1 |
@@ -52,7 +56,7 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | ci_tile_cov, ci_top_cov, d40d4d8 |
 | Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-4, e1a0d64 |
 | Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-4, e1a0d64 |
-| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 26 of 30 | tile-signoff-2, top-rtl-2 and top-signoff-2 (c1d1bb1) |
+| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 25 of 30 and 19 of 20 on the RTL of R28 (26 of 30 on c1d1bb1) | tile-signoff-2, top-func-9 (7fc83af), top-rtl-2 (c1d1bb1) |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
 `LANES` is 8. A smaller lane count would bring the tile nearer its planned 23,000 cells but cannot reach
@@ -64,22 +68,27 @@ about 37,000 cells instead, within the specification's tile limit of 46,000.
 Every check that sign-off does not pass stands in `signoff/pending` with its figure and cause. At the top
 level (top-signoff-4 on the database of top-route-8):
 
-- Timing: setup -107.5 ps at SS (382 endpoints), every worst path from the core reset synchronizer through
-  the reset's buffer tree; hold -2.7 ps at FF (11 endpoints) and -43.2 ps in shift at FF (the ring-to-core
-  configuration copies). The flow's own extraction now reads what sign-off reads (setup -107.5 ps, hold
-  -3.6 ps at FF): the gap of top-signoff-3 (-43.8 ps against -5.1 ps) came from constraints read before
-  the stage's parasitics, whose port budgets then counted from a register off the mean clock arrival.
-- Slew: 320 pins over the limit at SS, the worst on the scan enable tree at clock gate SE pins.
-- Clocks: port skew 99.3 ps at SS against 45.5 ps (9 of 951 port registers over, 109 in top-signoff-3);
-  clock slew 94.8 ps against 60 ps at 34 clock pins at TT.
-- Supply: static drop VDD 4.78%, VSS 4.54%, VDD_TILE 3.60% against 1.8% for the top share; the worst
-  lies in the west strip between its bump rows.
-- drc has not run on top-route-8's GDS. The router ends clean, and the deck's upper-layer rules on the grid
-  stage's GDS find only rules that stock blocks break.
+- Timing: setup -107.5 ps at SS (382 endpoints), every worst path from the core reset synchronizer in the
+  west strip across the die to the east buffers and link stages. The RTL now gives each unit a local reset
+  stage (design review R28), which has not yet been through the flow. Hold -2.7 ps at FF (11 endpoints) and
+  -43.2 ps in shift at FF (the ring-to-core configuration copies).
+- Slew: 320 pins over the limit at SS, the worst on the scan enable tree at clock gate SE pins. The repair
+  rounds on the routed top that address slew and shift hold do not route yet (the shift round's detailed
+  route diverged on top-route-8), so they are left out of the default flow.
+- Clocks: port skew 99.3 ps at SS against 45.5 ps (9 of 951 port registers over, behind the tree's
+  long-wire repeaters at the die's lower west corner); clock slew 94.8 ps against 60 ps at 34 clock pins at TT.
+- Supply: static drop VDD 4.78%, VSS 4.54%, VDD_TILE 3.60% against 1.8% for the top share. The strips had
+  no M8 at the result bands' height and half the M9 straps were never drawn. The grid stage now draws both;
+  a drop analysis of top-route-8 with the band pairs read VDD 1.47%, VSS 3.49% and VDD_TILE 3.27%
+  (top-ir-probe-1). VSS and VDD_TILE need VDD_TILE bump columns over each tile's middle. The new grid has
+  not been through the drop analysis or drc.
+- Mutants at the top: 25 of 30 on the R28 RTL against 26. The survivor that R28 adds, the scan-mode bypass
+  of a result station's reset stage, needs a bench case with quads on the scan clock.
 - The well check of lvs reports the tiles' own 1,520 n-wells without a tap, since at the top it does not
   reach the tap cells inside the hardened tile. This is a limit of the sign-off command (tried again in
   top-signoff-4, same result); the project's check `make check-tile-cell` stands in and shows that the top's
   tile cell equals the tile GDS that passed the tile's sign-off, tap cells included.
+- drc judged 249 of the die's 1,242 windows, drawn by the command; other windows were not checked.
 - The project's own checks (flat timing, clamps, power-off and reset simulations, scan shift) have not run
   on top-route-8; on top-route-7 (own-checks-4) flat timing failed (setup -96.9 ps at SS, hold -21.5 ps at
   FF) and the rest passed.
