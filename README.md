@@ -79,9 +79,9 @@ level (top-signoff-4 on the database of top-route-8):
   long-wire repeaters at the die's lower west corner); clock slew 94.8 ps against 60 ps at 34 clock pins at TT.
 - Supply: static drop VDD 4.78%, VSS 4.54%, VDD_TILE 3.60% against 1.8% for the top share. The strips had
   no M8 at the result bands' height and half the M9 straps were never drawn. The grid stage now draws both;
-  a drop analysis of top-route-8 with the band pairs read VDD 1.47%, VSS 3.49% and VDD_TILE 3.27%
-  (top-ir-probe-1). VSS and VDD_TILE need VDD_TILE bump columns over each tile's middle. The new grid has
-  not been through the drop analysis or drc.
+  a drop analysis of top-route-8 (bebfe9c) with the band pairs read VDD 1.47%, VSS 3.49% and VDD_TILE
+  3.27% (top-ir-probe-1). VSS and VDD_TILE need VDD_TILE bump columns over each tile's middle. The new grid
+  has not been through the drop analysis or drc.
 - Mutants at the top: 25 of 30 on the R28 RTL against 26. The survivor that R28 adds, the scan-mode bypass
   of a result station's reset stage, needs a bench case with quads on the scan clock.
 - The well check of lvs reports the tiles' own 1,520 n-wells without a tap, since at the top it does not
