@@ -566,7 +566,7 @@ produce the figure.
      - Top clock trees and global route
    * - top-route-9
      - hiz_top
-     - synthesis to the scan stitch on the R28 RTL (7fc83af), stopped there at the end of the session
+     - synthesis to the clock trees on the R28 RTL and the new grid (6526662), later stages not recorded
      - \-
      - \-
      - \-

@@ -904,9 +904,10 @@ bench 16 of 16, lines 99.8% and branches 99.7%, the control mutants 19 of
 20; the mutants 25 of 30 against 26. The new survivor is the scan-mode
 bypass of a result station's stage, which only quads on the scan clock
 reach. It stands in a pending row until the bench's scan capture sends a
-quad. top-route-9 (the flow on this RTL) reached the scan stitch before the
-session ended; its trees, routing and sign-off have not run, so the effect
-on setup is not measured.
+quad. top-route-9 (the flow on this RTL and the new grid, commit 6526662)
+had reached the clock tree stage when this record was written; no figure
+of its trees, routing or sign-off is recorded, so the effect on setup is
+not measured.
 
 Static drop: causes (top-ir-probe-1)
 ------------------------------------
@@ -971,8 +972,8 @@ a move before the next insertion) and is not in the flow.
 ========
 
 - The flow on the R28 RTL and the new grid: trees, routing, sign-off
-  (top-route-9 stopped after the scan stitch). Setup on the reset paths is
-  not yet measured.
+  (top-route-9 had reached the clock trees when this record was written).
+  Setup on the reset paths is not yet measured.
 - Mutants at the top, 25 of 30: a bench case with quads on the scan clock.
 - Static drop: VSS and VDD_TILE bump columns over the tiles' middles; the
   new grid's drop and drc.
