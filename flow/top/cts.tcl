@@ -182,12 +182,15 @@ estimate_parasitics -placement
 # Hold keeps a margin over the SDC's uncertainty for the routed parasitics,
 # and setup is repaired again after the hold buffers. The kit's delay cells (HB, barred with the other xp cells) are freed for
 # hold repair alone.
-repair_timing -setup -repair_tns 100 -setup_margin 15
+# Pin swaps and gate clones are left out as in placement and global route:
+# on a path through a clamp they connect a pin to the clamp's dont_touch
+# net, and OpenROAD stops with ODB-0373 (top-route-9, u_clamp4).
+repair_timing -setup -repair_tns 100 -setup_margin 15 -skip_pin_swap -skip_gate_cloning
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap -skip_gate_cloning
 
 detailed_placement
 check_placement -verbose
