@@ -707,6 +707,12 @@ module hiz_tb;
     for (int pulse = 0; pulse < 400 && !(quad_ready[0] && quad_ready[1]); pulse++) scan_pulse();
     if (!quad_ready[0] || !quad_ready[1]) fail("quadc_ready did not return after a core reset on the scan clock");
 
+    // Quads on the scan clock: each unit's local reset stage hands the reset
+    // pin straight through in scan mode, so the records of these quads leave
+    // the result rows only if every stage released with the pin. The core
+    // clock's monitor is stepped here once a scan clock cycle.
+    scan_traffic();
+
     ring_rst_n = 1'b0;
     scan_pulse();
     ring_rst_n = 1'b1;
@@ -726,6 +732,36 @@ module hiz_tb;
     #5 scan_clk = 1'b1;
     #5 scan_clk = 1'b0;
   endtask
+
+  task scan_traffic();
+    int records_before;
+    int pulses;
+    records_before = records_taken;
+    for (int c = 0; c < 2; c++) sink_mode[c] = SINK_READY;
+    runner.push_traffic(24, 1);
+    for (pulses = 0; pulses < 4000; pulses++) begin
+      scan_pulse();
+      cycle++;
+      void'(check_outputs());
+      for (int t = 0; t < TILES; t++) bank_cycle(t);
+      for (int c = 0; c < 2; c++) sink_cycle(c);
+      for (int c = 0; c < 2; c++) drive_cycle(c);
+      compare_streams();
+      if (drive_queue[0].size() == 0 && drive_queue[1].size() == 0 && !drive_busy[0] && !drive_busy[1] &&
+          streams_empty() && !vis_valid[0] && !vis_valid[1]) break;
+    end
+    if (!streams_empty())
+      fail($sformatf("quads on the scan clock: writes or records still expected after %0d scan cycles", pulses));
+    if (records_taken == records_before)
+      fail("quads on the scan clock gave no visibility record");
+    $display("scan capture: %0d records from quads on the scan clock in %0d scan cycles", records_taken - records_before, pulses);
+  endtask
+
+  function automatic bit streams_empty();
+    for (int t = 0; t < TILES; t++)
+      if (expected_writes[t].size() > 0 || expected_records[t].size() > 0) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // Scan capture runs in a module process, not in the sequence class. The
   // simulator re-evaluates logic fed by a port only after a module process
