@@ -960,10 +960,13 @@ along a row and the rows 25 um apart, with each row offset by half a pitch.
 The outermost bump columns stand over the middle of the west and east
 strips, so the die spans 21 column steps plus one strip and the pads of
 those columns reach past the block's edge by up to half a strip. The array
-holds 10 ``VDD``, 40 ``VDD_TILE`` and 49 ``VSS`` bumps (top-route-6, commit
-8214f59), each fed to the grid at 4 points on M9. ``VDD_TILE`` bumps lie over the tile rows, ``VDD`` bumps
-over the spine, and the strip columns alternate ``VDD`` and ``VSS`` from row
-to row. Both rails share M8 and M9 so that M7 stays free for signals. M5
+holds 10 ``VDD``, 41 ``VDD_TILE`` and 48 ``VSS`` bumps (top-route-12), each
+fed to the grid on its M9 straps. ``VDD_TILE`` bumps lie over the tile rows,
+``VDD`` bumps over the spine, and the strip columns alternate ``VDD`` and
+``VSS`` from row to row. The column nearest each tile's middle carries both
+tile rails, ``VDD_TILE`` and ``VSS`` in turn along the column and on its M9
+straps, since the static drop analysis draws a tile's current at the middle
+of its M6 pins; M8 straps across each tile tie its M9 straps together. Both rails share M8 and M9 so that M7 stays free for signals. M5
 and M8 straps serve the top's own rows, with M8 pairs across the strips
 beside the tile rows, and stacked vias run from M9 down to the tiles' M6
 supply pins. The ``VDD_TILE`` straps on M8 over each result band run from

@@ -168,12 +168,13 @@ read_sdc $::env(SDC_FILE)
 # The scan chains were stitched after placement's electrical repair, so
 # their wires (a scan input reached its first flop across the die with a
 # 1.7 ns slew) are repaired here, with every other net. The functional
-# constraints hold scan_mode at 0, and repair passes a constant net by
-# (top-signoff-2: 2.88 ns of slew on its synthesis buffers), so it is set
-# free for this repair alone.
-unset_case_analysis [get_ports scan_mode]
+# constraints hold scan_mode and scan_en at 0, and repair passes a constant
+# net by (top-signoff-2: 2.88 ns of slew on scan_mode's synthesis buffers;
+# top-signoff-4: 0.48 ns at the link stages' clock gate SE pins), so both
+# are set free for this repair alone.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design
-set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

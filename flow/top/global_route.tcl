@@ -122,7 +122,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {![dict size $clamp_masters]} {
   error "global_route: no dont_touch clamps found"
 }
-repair_design
+# The scan ports are set free as in the clock tree stage. Routed wires
+# outgrow this estimate, so slew and capacitance keep a margin (top-route-8:
+# 330 slew pins over the limit after routing).
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 set resized 0
 dict for {name master} $clamp_masters {
   set inst [[ord::get_db_block] findInst $name]

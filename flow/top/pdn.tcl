@@ -112,6 +112,9 @@ puts [format "pdn: tile supply-free band %.3f to %.3f um from the tile origin" $
 # VSS). Elsewhere, along each row the rails alternate VDD and VSS over the
 # spine, VDD_TILE and VSS over the tile rows, so each column (25 um apart)
 # holds one rail over the tile rows, which fixes the M9 straps below.
+# The column nearest each tile's middle is the exception, with VDD_TILE and
+# VSS in turn along the column, and VDD over the spine where its pattern
+# puts VDD there.
 set bump_pitch 50.0
 set bump_step  [expr {$bump_pitch / 2}]
 set bump_pad   16.0
@@ -128,6 +131,14 @@ if {abs(($die_width - ($bump_x0 + $last_column * $bump_step)) - $bump_x0) > 1.0}
   error "pdn: the bump columns do not reach over both strips ([expr {$bump_x0 + $last_column * $bump_step}] um on a die of $die_width um)"
 }
 
+# Tile middle columns
+set middle_columns [dict create]
+foreach inst $tiles {
+  set box [$inst getBBox]
+  set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  dict set middle_columns [expr {round(($middle - $bump_x0) / $bump_step)}] $middle
+}
+
 set bumps {}
 for {set row [expr {-$row_reach}]} {$row <= $row_reach} {incr row} {
   set y [expr {$spine_middle + $row * $bump_step}]
@@ -136,6 +147,9 @@ for {set row [expr {-$row_reach}]} {$row <= $row_reach} {incr row} {
     set x [expr {$bump_x0 + $column * $bump_step}]
     if {$column == 0 || $column == $last_column} {
       set net [expr {(($row + $row_reach) / 2) % 2 ? "VSS" : "VDD"}]
+    } elseif {[dict exists $middle_columns $column]} {
+      set net [expr {(($row + $row_reach) / 2) % 2 ? "VSS" : "VDD_TILE"}]
+      if {$over_spine && $column % 4 == 3} { set net VDD }
     } else {
       switch [expr {$column % 4}] {
         0 { set net VDD_TILE }
@@ -263,11 +277,15 @@ puts "pdn: $band_slots M8 pairs across the strips at the result bands"
 # over the 25 um between a bump row and the next, and each rail's drop
 # stood at twice the top's share (top-signoff-3: VDD 4.36%, VSS 4.16%,
 # VDD_TILE 3.83%). M9 carries no signal, and a strap may be at most 2 um
-# wide (M9.W.5), so each rail takes several 2 um straps 1 um apart (the
-# spacing of wide M9) within the room its column leaves:
-# - a column of one rail: three straps, 8 um across;
+# wide (M9.W.5), so each rail takes several 2 um straps 2.5 um apart
+# (pdngen drops a strap within 2 um of the one before it) within the room
+# its column leaves:
+# - a column of one rail: three straps, 11 um across;
 # - a column that holds VDD over the spine and VDD_TILE over the tiles:
-#   two straps of each, 5 um across, 4 um either side of the column;
+#   two straps of each, 16 um across;
+# - a tile's middle column: four straps, 15.5 um across, VDD_TILE over the
+#   middle and VSS and VDD_TILE in turn from it, with the strap farthest
+#   from the middle on VDD where the column holds VDD over the spine;
 # - a strip's column: two straps of VDD west of it and two of VSS east of
 #   it, 1.5 and 4.5 um from it. pdngen wants a strap's offset (its centre)
 #   plus its whole width within the die from the core's edge, so the east
@@ -286,6 +304,27 @@ for {set column 0} {$column < $columns} {incr column} {
     foreach dx {0.0 4.5} { lappend m9_straps [list VDD [expr {$x - 0.52 + $dx}]] }
     continue
   }
+  if {[dict exists $middle_columns $column]} {
+    set middle [dict get $middle_columns $column]
+    set offsets {-6.75 -2.25 2.25 6.75}
+    set over_middle 0
+    for {set index 1} {$index < 4} {incr index} {
+      if {abs($x + [lindex $offsets $index] - $middle) < abs($x + [lindex $offsets $over_middle] - $middle)} { set over_middle $index }
+    }
+    set farthest [expr {$middle > $x ? 0 : 3}]
+    for {set index 0} {$index < 4} {incr index} {
+      set net [expr {($index - $over_middle) % 2 ? "VSS" : "VDD_TILE"}]
+      if {$column % 4 == 3 && $index == $farthest} { set net VDD }
+      lappend m9_straps [list $net [expr {$x + [lindex $offsets $index]}]]
+    }
+    # A middle under the column's outer strap has VSS on one side only, so
+    # one more VSS strap stands beyond it, fed through the tile's M8 straps.
+    if {$over_middle == 0 || $over_middle == 3} {
+      set outer [expr {$x + [lindex $offsets $over_middle] + ($over_middle == 0 ? -4.5 : 4.5)}]
+      lappend m9_straps [list VSS $outer]
+    }
+    continue
+  }
   switch [expr {$column % 4}] {
     0 - 1 - 2 {
       set net [expr {$column % 4 == 0 ? "VDD_TILE" : "VSS"}]
@@ -298,24 +337,34 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
-# A VDD_TILE strap near each tile's middle. Sign-off draws a tile's whole
-# current from its M6 pins at the tile's middle, and a tile whose middle
-# lay 24 um from the nearest via stack read 3.6% (u_tile2, top-signoff-4)
-# against 0.6% beside a stack. Where the middle falls in a VSS column, the
-# column's strap nearest to it changes to VDD_TILE.
+# VDD_TILE and VSS straps at each tile's middle. Sign-off draws a tile's
+# whole current from its M6 pins at the tile's middle, and an M6 pin is
+# 0.29 um wide (1.3 ohm a um), so both rails need a via stack within a few
+# um of it. With one rail there, the other read 3.1% on VDD_TILE (u_tile2)
+# and 3.3% on VSS (u_tile5) on top-route-8's database.
 foreach inst $tiles {
   set box [$inst getBBox]
   set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set nearest 0
-  for {set index 1} {$index < [llength $m9_straps]} {incr index} {
-    if {abs([lindex $m9_straps $index 1] - $middle) < abs([lindex $m9_straps $nearest 1] - $middle)} { set nearest $index }
+  foreach net {VDD_TILE VSS} {
+    set distance $die_width
+    foreach strap $m9_straps {
+      if {[lindex $strap 0] eq $net} { set distance [expr {min($distance, abs([lindex $strap 1] - $middle))}] }
+    }
+    puts [format "pdn: [$inst getName] %s strap %.2f um from the middle" $net $distance]
+    if {$distance > 4.6} {
+      error "pdn: no $net strap stands near the middle of [$inst getName]"
+    }
   }
-  lassign [lindex $m9_straps $nearest] net x
-  if {$net eq "VDD_TILE" && abs($x - $middle) <= 2.5} continue
-  if {$net ne "VSS" || abs($x - $middle) > 2.5} {
-    error "pdn: no VDD_TILE strap can stand over the middle of [$inst getName]"
+}
+
+# Strap spacing
+set strap_positions [lsort -real [lmap strap $m9_straps {lindex $strap 1}]]
+for {set index 1} {$index < [llength $strap_positions]} {incr index} {
+  set west [lindex $strap_positions [expr {$index - 1}]]
+  set east [lindex $strap_positions $index]
+  if {$east - $west < $m9_width + 2.5 - 1e-6} {
+    error "pdn: M9 straps at $west and $east um stand closer than pdngen keeps"
   }
-  lset m9_straps $nearest 0 VDD_TILE
 }
 set core_right [ord::dbu_to_microns [$core xMax]]
 foreach strap $m9_straps {
@@ -360,6 +409,21 @@ set band_span   [expr {$band_high - $band_low - 2 * $band_margin}]
 set band_pitch  [expr {2 * ($m8_width + $m8_spacing)}]
 set band_pairs  [expr {int(floor(($band_span + $m8_spacing) / $band_pitch))}]
 
+# M8 straps over the tiles, one in each space between two pin pairs,
+# VDD_TILE and VSS in turn. They join the M9 straps across each tile, so a
+# middle strap with no bump of its rail over it is still fed. They keep
+# 1.35 um clear of the pins and their via stacks.
+set mesh_width 2.0
+set mesh_centres {}
+set mesh_nets {}
+for {set index 1} {$index < [llength $pin_spans]} {incr index} {
+  set low  [lindex $pin_spans [expr {$index - 1}] 1]
+  set high [lindex $pin_spans $index 0]
+  if {$high - $low < $mesh_width + 2 * $m8_spacing || ($low >= $band_low && $high <= $band_high)} continue
+  lappend mesh_centres [expr {($low + $high) / 2}]
+  lappend mesh_nets [expr {[llength $mesh_centres] % 2 ? "VDD_TILE" : "VSS"}]
+}
+
 foreach orient {R0 MX} {
   set names [lmap inst $tiles {expr {[$inst getOrient] eq $orient ? [$inst getName] : [continue]}}]
   if {$orient eq "R0"} {
@@ -373,11 +437,16 @@ foreach orient {R0 MX} {
     -voltage_domains CORE -halo {0 0 0 0}
   add_pdn_stripe -grid tiles_$orient -layer M8 -width $m8_width -spacing $m8_spacing \
     -offset [expr {$low + $m8_width / 2}] -pitch $band_pitch -number_of_straps $band_pairs -nets $nets
+  foreach centre $mesh_centres net $mesh_nets {
+    set offset [expr {$orient eq "R0" ? $centre : $tile_height - $centre}]
+    add_pdn_stripe -grid tiles_$orient -layer M8 -width $mesh_width -offset $offset \
+      -pitch $band_pitch -number_of_straps 1 -nets $net
+  }
   add_pdn_connect -grid tiles_$orient -layers {M6 M9} -cut_pitch 0.114 -max_columns 6 \
     -dont_use_vias M7_M6widePWR1p152
   add_pdn_connect -grid tiles_$orient -layers {M8 M9} -cut_pitch 0.114
 }
-puts "pdn: $band_pairs M8 pairs over each result band"
+puts "pdn: $band_pairs M8 pairs over each result band, [llength $mesh_centres] M8 straps over the rest of each tile"
 
 pdngen
 
@@ -388,6 +457,8 @@ pdngen
 # rail's columns met only through the bumps (top-signoff-1: VDD_TILE in four
 # pieces). Each band strap is drawn again from the row's first tile to its
 # last, across the gaps, where no other M8 shape lies at the band's height.
+# The straps over the rest of the tile stay as drawn, since the gaps carry
+# the strips' M8 pairs at their heights.
 set dbu [$block getDbUnitsPerMicron]
 set tile_net [$block findNet VDD_TILE]
 set spans [dict create]
@@ -395,6 +466,12 @@ foreach swire [$tile_net getSWires] {
   foreach wire [$swire getWires] {
     if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
     if {[$wire getDX] < 10 * $dbu} continue
+    set in_band 0
+    foreach band $band_rows {
+      lassign $band band_bottom band_top
+      if {[$wire yMin] >= $band_bottom * $dbu && [$wire yMax] <= $band_top * $dbu} { set in_band 1 }
+    }
+    if {!$in_band} continue
     set key [list [$wire yMin] [$wire yMax]]
     if {[dict exists $spans $key]} {
       lassign [dict get $spans $key] low high
@@ -454,6 +531,25 @@ foreach inst $tiles {
   puts "pdn: [$inst getName] VDD_TILE via stacks $stacks, bumps $fed"
   if {$stacks == 0 || $fed == 0} {
     error "pdn: [$inst getName] is not fed on VDD_TILE"
+  }
+
+  # pdngen can leave out a strap without a word, so each M8 strap over
+  # the tile is looked for
+  set missing 0
+  foreach centre $mesh_centres net $mesh_nets {
+    set local [expr {[$inst getOrient] eq "MX" ? $tile_height - $centre : $centre}]
+    set y [expr {[$box yMin] + [ord::microns_to_dbu $local]}]
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+        if {abs(([$wire yMin] + [$wire yMax]) / 2 - $y) <= 1 && [$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin]} { set found 1 }
+      }
+    }
+    if {!$found} { incr missing }
+  }
+  if {$missing} {
+    error "pdn: [$inst getName] lacks $missing of its [llength $mesh_centres] M8 straps"
   }
 }
 
