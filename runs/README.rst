@@ -566,7 +566,7 @@ produce the figure.
      - Top clock trees and global route
    * - top-route-9
      - hiz_top
-     - synthesis to the clock trees on the R28 RTL and the new grid (6526662), later stages not recorded
+     - synthesis to the clock trees on the R28 RTL and the new grid (6526662); stopped in the tree stage's setup repair (ODB-0373, a pin swap onto a clamp's dont_touch net)
      - \-
      - \-
      - \-
@@ -575,6 +575,116 @@ produce the figure.
      - \-
      - \-
      - Top clock trees and global route
+   * - top-func-10
+     - hiz_top
+     - mutants on a02c6b2's bench (quads on the scan clock): 26 of 30, control 19 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - top-route-10
+     - hiz_top
+     - synthesis to GDS on baf8d2f (R28 RTL, grid of section 12); 0 router violations
+     - -52.4
+     - -201.9
+     - -12.2 (FF); shift -36.9
+     - \-
+     - 0
+     - 35,237
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - top-signoff-5
+     - hiz_top
+     - full sign-off with --record on top-route-10 (a02c6b2): SIGNOFF FAIL, 24 pass incl. drc on 249 windows; open slack, electrical, clocks, ir, lvs wells; levels failed (tile run predated R28), passed after tile-signoff-7
+     - -52.4
+     - -201.9
+     - -12.2 (FF); shift -36.9
+     - \-
+     - 0
+     - 35,237
+     - 5,224 (cells)
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - own-checks-5
+     - both
+     - the project's own checks on top-route-10: all pass but flat timing (setup -114.5, hold -35.7 at FF)
+     - -114.5 (flat)
+     - -9521.8 (flat)
+     - -35.7 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - top-shift-probe-1
+     - hiz_top
+     - one shift hold path on the tree stage's and the routed database of top-route-10: +29.7 to -36.9 ps at FF
+     - \-
+     - \-
+     - +29.7 to -36.9 (shift, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - top-ir-probe-2
+     - hiz_top
+     - sign-off's drop scripts on top-route-8 with the tile-middle grid copied in: VDD 1.40%, VSS 1.32%, VDD_TILE 1.29%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - top-pdn-probe-2
+     - hiz_top
+     - deck's upper-layer rules on the grid stage's GDS, committed and tile-middle grid: same 78 markers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - top-route-12
+     - hiz_top
+     - synthesis to GDS with the tile-middle grid and scan enable repair; 0 router violations
+     - -29.3
+     - -161.7
+     - -22.7 (FF); shift -67.5
+     - \-
+     - 0
+     - \-
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - top-signoff-6
+     - hiz_top
+     - sign-off in parts on top-route-12: ir passes (VDD 1.49%, VSS 1.32%, VDD_TILE 1.30%), 55 slew pins; slack open; drc and function checks not run
+     - -29.1
+     - -161.2
+     - -22.8 (FF); shift -60.5 (SS)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Scan-clock quads, top-route-10 and the tile-middle grid
+   * - tile-signoff-7
+     - hiz_tile
+     - full sign-off again on a02c6b2 (the tile's configuration reads the top's RTL too): SIGNOFF PASS, 27 passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - Tile sign-off
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -99,3 +99,9 @@ build/signoff/hiz_tile_full`` on its result. **SIGNOFF PASS hiz_tile**, 27
 checks passed, with the figures of tile-signoff-3 (44,567 cells after
 global route, setup +8.153 ps, hold +1.042 ps, 10.02 mW, 49,552 timed
 endpoints): the rebuild repeats.
+
+tile-signoff-7 is the same command on commit a02c6b2, since the top's full
+run (top-signoff-5) found the tile's whole run older than the top RTL of
+design review R28, which the tile's configuration also reads: **SIGNOFF
+PASS hiz_tile**, 27 checks passed. The top's levels check then passed on
+its own (``--only levels``).
