@@ -78,9 +78,10 @@ level, from top-signoff-5 (full, top-route-10) and top-signoff-6 (parts, top-rou
   placement estimate where the flow repairs shift hold (top-shift-probe-1), so its margin there is too small.
 - Slew: 55 pins at SS on the present flow, the worst on `core_rst_n`'s net (349 on top-route-10, on the
   scan enable tree, now repaired after the scan stitch).
-- Clocks on top-route-10: port skew 48.0 ps at SS against 45.5 ps (4 of 950 port registers); clock slew
-  99.96 ps against 60 ps at 21 clock pins at TT. The present flow's clocks check had not ended when this
-  was written.
+- Clocks: port skew 74.5 ps at SS against 45.5 ps on the present flow (27 of 950 port registers, worst
+  `u_power.status_isolated`; 48.0 ps and 4 registers on top-route-10), behind the tree's long-wire
+  repeaters at the die's lower west corner; clock slew 117.9 ps against 60 ps at 62 clock pins at TT
+  (99.96 ps at 21 pins on top-route-10).
 - The well check of lvs reports the tiles' own 1,520 n-wells without a tap, since at the top it does not
   reach the tap cells inside the hardened tile. This is a limit of the sign-off command (tried again in
   top-signoff-5, same result); the project's check `make check-tile-cell` stands in and shows that the top's
