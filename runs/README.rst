@@ -665,7 +665,7 @@ produce the figure.
      - Scan-clock quads, top-route-10 and the tile-middle grid
    * - top-signoff-6
      - hiz_top
-     - sign-off in parts on top-route-12: ir passes (VDD 1.49%, VSS 1.32%, VDD_TILE 1.30%), 55 slew pins; slack open; drc and function checks not run
+     - sign-off in parts on top-route-12: ir passes (VDD 1.49%, VSS 1.32%, VDD_TILE 1.30%), 55 slew pins; slack and clocks open (port skew 74.5 ps); drc and function checks not run
      - -29.1
      - -161.2
      - -22.8 (FF); shift -60.5 (SS)

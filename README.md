@@ -17,7 +17,7 @@ tile's GDS merged and no router violation. Its last full sign-off (top-signoff-5
 a02c6b2, recorded in `runs/signoff.csv`) ended in SIGNOFF FAIL: 24 checks pass, drc on 249 sampled windows
 among them, and setup, hold, shift hold, slew, port skew, clock slew, static drop and the tiles' wells stay
 open. The present flow (top-route-12: the tile-middle supply grid and the scan enable repair) passes the
-static drop on every rail and leaves setup, hold, shift hold, slew and the wells open in the checks run on it
+static drop on every rail and leaves setup, hold, shift hold, slew, port skew, clock slew and the wells open in the checks run on it
 (top-signoff-6, in parts); each open item stands in `signoff/pending` with its figure.
 
 The RTL was frozen at commit d40d4d8. Two changes followed with reasons from the first full sign-off of
