@@ -73,7 +73,8 @@ level, from top-signoff-5 (full, top-route-10) and top-signoff-6 (parts, top-rou
 - Hold: -22.8 ps at FF on the present flow (20 endpoints from `vis0_ready` into the north buffer's read
   select, which global route's hold repair left since buffers there would break setup); removal -15.8 ps
   at FF into one reset stage.
-- Shift hold: -60.5 ps at SS on the present flow (-36.9 ps at FF on top-route-10), the ring-to-core
+- Shift hold: -60.5 ps at SS and -67.5 ps at FF on the present flow (-36.9 ps at FF on top-route-10), and
+  output hold -16.7 ps at FF on `ring_out_valid`; the worst are the ring-to-core
   configuration copies. Routed, the capture clock arrives 32 ps later and the data 34 ps sooner than on the
   placement estimate where the flow repairs shift hold (top-shift-probe-1), so its margin there is too small.
 - Slew: 55 pins at SS on the present flow, the worst on `core_rst_n`'s net (349 on top-route-10, on the
@@ -82,6 +83,9 @@ level, from top-signoff-5 (full, top-route-10) and top-signoff-6 (parts, top-rou
   `u_power.status_isolated`; 48.0 ps and 4 registers on top-route-10), behind the tree's long-wire
   repeaters at the die's lower west corner; clock slew 117.9 ps against 60 ps at 62 clock pins at TT
   (99.96 ps at 21 pins on top-route-10).
+- Mutants at the top: 26 of 30 caught (top-func-10, top-signoff-5), at the bar. The four survivors (the power
+  control's drain term, a tile's idle constant, the scan output gate, a row's idle term) have no bench case
+  that reaches them through the interface.
 - The well check of lvs reports the tiles' own 1,520 n-wells without a tap, since at the top it does not
   reach the tap cells inside the hardened tile. This is a limit of the sign-off command (tried again in
   top-signoff-5, same result); the project's check `make check-tile-cell` stands in and shows that the top's
