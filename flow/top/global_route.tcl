@@ -6,6 +6,7 @@ source flow/common/timing.tcl
 source flow/top/sdc_read.tcl
 source flow/common/reports.tcl
 source flow/top/trees.tcl
+source flow/top/hold_mend.tcl
 
 read_db $::env(INPUT_ODB)
 read_both_corners
@@ -124,9 +125,14 @@ if {![dict size $clamp_masters]} {
 }
 # The scan ports are set free as in the clock tree stage. Routed wires
 # outgrow this estimate, so slew and capacitance keep a margin (top-route-8:
-# 330 slew pins over the limit after routing).
+# 330 slew pins over the limit after routing). Nets longer than 200 um get
+# repeaters whatever their estimate: on top-route-12 the inverted core_rst_n
+# ran 388 um unbuffered from the west pin to a gate beside the south result
+# buffer, and read 0.54 ns of slew routed against the 0.32 ns limit (the
+# worst setup path of top-signoff-6 ends there); 181 signal nets of that
+# database span more than 200 um.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 200
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 set resized 0
 dict for {name master} $clamp_masters {
@@ -144,6 +150,10 @@ puts "global_route: [dict size $clamp_masters] clamps held again, $resized given
 repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_pin_swap -skip_gate_cloning
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+# Endpoints that repair leaves (RSZ-0064) get delay cells at their own pins
+# (flow/top/hold_mend.tcl), with 30 ps of setup kept
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+mend_hold fast 8.0 30.0 $hold_cells 15.0 4 grt_hold_mend {estimate_parasitics -global_routing}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 detailed_placement

@@ -172,14 +172,14 @@ cts-top: scan-top
 	$(call top_openroad,4_3_gates,flow/top/clock_gates.tcl,4_2_scan_out,,GATE_GROUP_SIZE=48)
 	$(call top_openroad,4_4_cts,flow/top/cts.tcl,4_3_gates,$(TOP_SDC) $(TOP_TIMING),\
 	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS))
-	$(call top_openroad,4_cts,flow/top/shift_hold.tcl,4_4_cts,$(TOP_SHIFT_SDC) $(TOP_TIMING),\
+	$(call top_openroad,4_cts,flow/top/shift_hold.tcl,4_4_cts,$(TOP_SHIFT_SDC) $(TOP_TIMING) flow/top/hold_mend.tcl,\
 	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS))
 
 # ----------------------------------------------------------------------------
 # Routing and final database
 # ----------------------------------------------------------------------------
 grt-top: cts-top
-	$(call top_openroad,5_1_grt,flow/top/global_route.tcl,4_cts,$(TOP_SDC) $(TOP_TIMING),\
+	$(call top_openroad,5_1_grt,flow/top/global_route.tcl,4_cts,$(TOP_SDC) $(TOP_TIMING) flow/top/hold_mend.tcl,\
 	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS))
 
 route-top: grt-top
