@@ -109,9 +109,15 @@ set_output_delay {*}$ring_outside -min 0   [get_ports {scan_out[35]}]
 # core_rst_n and ring_rst_n assert without a clock and release through the
 # reset synchronizers. Each is bounded to one core period from its pin
 # instead of a budget, and has no hold check.
+# The bound counts from the clock's edge at the pin, so each input delay
+# names its clock alone. Counted from a register's arrival (-reference_pin,
+# as for the port budgets), the path started at that register's clock
+# latency (704 ps at SS on top-route-13), which the bound's
+# -ignore_clock_latency does not remove, and left about 205 ps from the pin
+# (top-signoff-6: -29.1 ps at _23556_/B, 388 um from the core_rst_n pin).
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 909 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -6,9 +6,9 @@
 # such session ran past 22 minutes. This round works on the routed top
 # instead, once for each mode that SDC_FILE gives: it extracts the routed
 # wires, repairs slew, capacitance and fanout, then hold at both corners,
-# legalizes the new and resized cells alone, takes the wires off every net
-# whose pins changed or moved, routes those nets globally and then in
-# detail, and extracts again for its report.
+# legalizes the new and resized cells alone, routes the changed nets
+# globally, takes the wires off every signal net, routes the whole top again
+# in detail from the guides, and extracts again for its report.
 #
 # ECO_NAME           prefix of the stage's reports
 # ECO_FREE_PORTS     port=value pairs held by case analysis, set free for
@@ -16,6 +16,8 @@
 # ECO_HOLD_MARGIN    hold margin in ps
 # ECO_CLOCK_SLEW     register clock pin slew target in ps at the slow
 #                    corner, 0 for none
+# ECO_DETAIL_ROUTE   1 to route in detail; 0 leaves the detailed route to a
+#                    later round, which routes every net again in any case
 
 source flow/common/timing.tcl
 source flow/top/sdc_read.tcl
@@ -79,19 +81,7 @@ puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps a
 # Cells and nets before repair
 # ----------------------------------------------------------------------------
 # Every placed cell is locked, so legalization moves only new cells. Each
-# cell's master and place and each net's pins are kept to find the wires
-# that no longer fit: a removed buffer joins two nets under one name.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
+# cell's master is kept, so that resized cells are set free for it.
 set locked [dict create]
 set cells  [dict create]
 foreach inst [$block getInsts] {
@@ -101,11 +91,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     dict set locked [$inst getName] 1
   }
-}
-set nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets [$net getName] [net_pins $net]
 }
 
 # Cells this stage locked go back to PLACED (repair may have removed some)
@@ -200,58 +185,45 @@ unlock_cells $locked
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Wires that no longer fit
+# Wires
 # ----------------------------------------------------------------------------
-# A net loses its wires when its pins changed, or when one of its cells is
-# new, moved or of another footprint. A swap between threshold flavours
-# keeps the cell's layout and its wires, and the first probe of this round,
-# which rerouted such nets too, stopped in the detailed router on a port net
-# (DRT checkConnectivity, ring_in_data[4]).
-proc footprint {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
-  return $base
-}
-
+# The detailed router of this OpenROAD routes every net from its guide and
+# takes the wires already in the database as obstacles: on top-route-8 a
+# round that took the wires off the changed nets alone had 609,788
+# violations at 30% of the first pass, and on top-route-12 one with 40 hold
+# buffers and no other change 642,303 (top-eco-probe-2); the unchanged
+# database has none at 20%. Every signal net therefore loses its wires and
+# keeps its guide, which the incremental global route brings up to date for
+# the changed nets, and the router then routes the whole top again.
 set added 0
-set changed [dict create]
 foreach inst [$block getInsts] {
-  set cell [$inst getName]
-  set box  [$inst getBBox]
-  if {![dict exists $cells $cell]} {
-    incr added
-  } else {
-    lassign [dict get $cells $cell] master x y
-    if {$x == [$box xMin] && $y == [$box yMin] &&
-        [footprint $master] eq [footprint [[$inst getMaster] getName]]} continue
-  }
-  dict set changed $cell 1
+  if {![dict exists $cells [$inst getName]]} { incr added }
 }
-
+if {!$::env(ECO_DETAIL_ROUTE)} {
+  global_connect
+  global_route -end_incremental -allow_congestion
+  puts "eco: $added cells added; detailed route left to the next round"
+  write_db $::env(OUTPUT_ODB)
+  return
+}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set stale [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$stale} break
-    set stale [dict exists $changed [[$iterm getInst] getName]]
-  }
-  if {!$stale} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unrouted
   }
 }
-puts "eco: $added cells added, [expr {[dict size $changed] - $added}] resized or moved, $unrouted nets unrouted for routing again"
+puts "eco: $added cells added, $unrouted nets unrouted for routing again"
 global_connect
 global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Detailed route
 # ----------------------------------------------------------------------------
-# The router keeps the other wires and works on the unrouted nets and the
-# regions that hold violations. Six threads, fixed, so runs repeat.
-set_thread_count 6
+# Twelve threads, fixed, so runs repeat.
+set_thread_count 12
 detailed_route \
   -droute_end_iter       $::env(ECO_ROUTE_ITERATIONS) \
   -output_drc            $reports/${name}_drc.rpt \

@@ -22,18 +22,21 @@ proc mend_hold {corner margin keep cells step rounds prefix annotate} {
   set block [ord::get_db_block]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay min -scenes $corner \
-                 -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    # Path ends go stale once the netlist changes, so every endpoint is
+    # read before the first cell goes in; pins stay
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner \
+                    -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin  [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $ends $name]} continue
+      dict set ends $name [list [get_property $path slack] [$pin is_top_level_port] $pin]
+    }
     set mended 0
     set left   {}
-    set seen   [dict create]
-    foreach path $paths {
-      set pin   [get_property $path endpoint]
-      set name  [get_full_name $pin]
-      set slack [get_property $path slack]
-      if {[dict exists $seen $name]} continue
-      dict set seen $name 1
-      if {[$pin is_top_level_port]} {
+    dict for {name end} $ends {
+      lassign $end slack port pin
+      if {$port} {
         lappend left [format "%s %.1f ps (port)" $name $slack]
         continue
       }
@@ -54,7 +57,7 @@ proc mend_hold {corner margin keep cells step rounds prefix annotate} {
       incr mended
     }
     puts [format "mend_hold: round %d at %s, %d endpoints under %.1f ps, %d delay cells added, %d left" \
-      $round $corner [dict size $seen] $margin $mended [llength $left]]
+      $round $corner [dict size $ends] $margin $mended [llength $left]]
     foreach line $left {
       puts "mend_hold:   left $line"
     }

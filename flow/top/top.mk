@@ -186,24 +186,24 @@ route-top: grt-top
 	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS),12)
 
 # Repair rounds on the routed top, shift mode first and functional last:
-# slew, clock leaves and hold on each round's own extraction, the changed
-# nets routed again. Shift keeps 10 ps of hold for the functional round's
-# resizing.
-TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=8 ECO_CLOCK_SLEW=60
+# slew, clock leaves and hold on each round's own extraction. The shift
+# round leaves its new nets to the functional round, which routes the whole
+# top again in detail (flow/top/eco.tcl). Shift keeps 10 ps of hold for the
+# functional round's resizing.
+TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10 ECO_CLOCK_SLEW=60
 
 eco-top: route-top
 	$(call top_openroad,5_3_1_eco_shift,flow/top/eco.tcl,5_2_route,$(TOP_SHIFT_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
 	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_1_eco_shift \
-	  ECO_FREE_PORTS='scan_mode=1' ECO_HOLD_MARGIN=10,6)
+	  ECO_FREE_PORTS='scan_mode=1' ECO_HOLD_MARGIN=10 ECO_DETAIL_ROUTE=0,12)
 	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_1_eco_shift,$(TOP_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
 	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_eco \
-	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=5,6)
+	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=5 ECO_DETAIL_ROUTE=1,12)
 
-# The repair rounds are left out of the default flow until they route
-# clean. On top-route-8 the shift round's detailed route had 609,788
-# violations at 30% of its first pass, where the unchanged database has none
-# at 20%, and each pass walks the whole die (about 40 minutes on six
-# threads).
+# The repair rounds are left out of the default flow until a round has
+# routed clean and been signed off. The router takes the database's wires
+# as obstacles, so a round routes the whole top again (about as long as the
+# route stage).
 TOP_ECO ?= 0
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_2_route)
 
