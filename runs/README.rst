@@ -685,6 +685,72 @@ produce the figure.
      - \-
      - \-
      - Tile sign-off
+   * - top-route-13
+     - hiz_top
+     - synthesis to GDS from the shift stage: the configuration copies' shift margin, hold delay cells at the endpoints, repeaters on nets over 200 um; 0 router violations
+     - -76.6
+     - -1325.1
+     - -27.6 (FF); shift -27.6 (FF)
+     - \-
+     - 0
+     - 36,041
+     - \-
+     - Shift margins, delay cells and the reset bound
+   * - top-eco-probe-2
+     - hiz_top
+     - repair round on top-route-12 with 40 hold buffers, wires kept on the unchanged nets: 642,303 router violations at 30% of the first pass, stopped
+     - -29.3 (before)
+     - \-
+     - -22.7 (FF, before)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Shift margins, delay cells and the reset bound
+   * - top-eco-probe-3
+     - hiz_top
+     - repair round on top-route-12 with every wire taken off: 10 clock leaf drivers upsized, 111 cells added, 12,629 violations after the first pass; stopped in the second after 80 minutes
+     - -29.3 (before)
+     - \-
+     - -22.7 (FF, before)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Shift margins, delay cells and the reset bound
+   * - top-signoff-7
+     - hiz_top
+     - lvs alone on top-route-12 with signoff 1.6d: the tiles' 1,520 n-wells without a tap, as before (tool: row)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Shift margins, delay cells and the reset bound
+   * - top-signoff-8
+     - hiz_top
+     - full sign-off with --record on top-route-13 (commit fc279aa): SIGNOFF OPEN, 26 passed (drc on 249 windows, ir, power 97.64 mW, bench, mutants); open: slack, clocks (port skew 76.6 ps, clock slew 162.3 ps), electrical (46 slew pins), lvs (tool: row)
+     - -53.5
+     - -1242
+     - -27.6 (FF); shift -27.6 (FF)
+     - \-
+     - 0
+     - 36,041
+     - 5,430.9
+     - Shift margins, delay cells and the reset bound
+   * - own-checks-6
+     - both
+     - the project's own checks on tile-route-4 and top-route-13: all pass but flat timing (func setup -107.8 ps at SS, hold -30.4 ps at FF)
+     - -107.8 (flat)
+     - -6980.1 (flat)
+     - -30.4 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's Own Checks
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -248,3 +248,50 @@ sign-off's top hold at FF (-43.8 ps on 848 endpoints, at the quad and scan
 inputs) reads worse than flat. Both point at the tile views' boundary
 figures and the budgets of the ports that cross it; they are not yet
 explained.
+
+8. On the final top of top-route-13 (own-checks-6)
+===================================================
+
+``make checks-own CHECK_FLAT_JOBS=1 -k`` on the final databases of
+tile-route-4 and top-route-13 (commit fc279aa, which reads the corrected
+reset input delays). No check script changed since own-checks-5, so the
+bad inputs were not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - clamps
+     - PASS: 3,416 tile output pins, each reaching clamp inputs only
+   * - scan shift, tile and top
+     - PASS: tile 4 chains (longest 2,013 flops), top 36 chains (longest
+       2,017), 256 bits each, tiles as a chain model
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 2.08% of 36,041 cells
+   * - top floorplan targets
+     - PASS: tiles, channels, pin sides and routing layers as planned
+   * - tile cell in the top GDS
+     - PASS: the top's ``hiz_tile`` equals the tile GDS, 1,520 tap cells
+   * - flat timing, func and iso
+     - FAIL: setup -107.8 ps at SS (211 endpoints in func, worst
+       ``vis0_ready`` into ``u_north_results.u_buffer.read_select[11]``;
+       52 of them are a tile's result data), hold -30.4 ps at FF (432
+       endpoints, worst the link stages into ``u_tile7``'s
+       ``link_data_q``)
+   * - flat timing, shift
+     - FAIL at FF: hold -30.4 ps (429 endpoints, the same link paths and
+       ``ring_out_data[0]`` at -26.1 ps; no configuration copy among
+       them); setup at SS passes (+718.9 ps)
+
+Flat timing counts the port budgets from a register inside a tile (the
+mean over both levels' registers), sign-off from the top's own registers,
+so the port paths into the result buffers read 54 ps worse flat. The
+configuration copies' shift hold, -51.5 ps flat in own-checks-4, no longer
+misses.
+
