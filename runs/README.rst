@@ -751,6 +751,17 @@ produce the figure.
      - \-
      - \-
      - Project's Own Checks
+   * - top-tree-probe-1
+     - hiz_top
+     - core register clock arrivals at SS, tree stage (placement estimate) against top-route-13 routed: 290 and 480 registers over 45.5 ps from the mean; routing drift 11.8 ps (standard deviation), -95.5 to +44.2 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Shift margins, delay cells and the reset bound
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -70,7 +70,8 @@ level, from top-signoff-8 (full, top-route-13, the present flow):
 - Clock tree: the routed core tree's leaves spread 560 to 788 ps at SS. Port skew is 76.6 ps at SS against
   45.5 ps (26 of 950 port registers; the worst, `u_power.status_isolated`, sits at the die's lower west
   corner 100 um below the long-wire repeater that feeds its leaf), and clock slew 162.3 ps against 60 ps at
-  53 clock pins at TT (gated leaf nets up to 89 um across). The tree stage balances on placement estimates.
+  53 clock pins at TT (gated leaf nets up to 89 um across). Most of the skew is left by the tree stage itself:
+  on its placement estimate 290 core registers already stand more than 45.5 ps from the mean (top-tree-probe-1).
 - Setup at SS: -53.5 ps (68 endpoints), `vis0_ready` and `vis1_ready` into the result buffers' read select,
   whose leaves stand off the port budget's reference register: the same paths need a hold cell at FF.
 - Hold: -27.6 ps at FF and -8.1 ps at TT in func and shift (127 endpoints at FF), the tiles' result data
