@@ -1086,7 +1086,12 @@ every other port 4,000 ps. Flat timing across both levels checks every split.
 
 Every crossing between ``core_clk`` and ``ring_clk``, and every path from
 ``core_rst_n`` or ``ring_rst_n``, is bounded by a maximum delay of one core
-period (909 ps) counted without clock latency, and has no hold check.
+period (909 ps) counted without clock latency, and has no hold check. The
+reset pins' input delays name their clock alone, so that the bound counts
+from the pin: an input delay against the port budgets' reference register
+starts the path at that register's clock latency, which the bound does not
+remove (about 205 ps were left from the pin; corrected in commit fc279aa,
+first read by top-signoff-8).
 
 8.5 Timing after placement
 --------------------------
