@@ -152,8 +152,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 # Endpoints that repair leaves (RSZ-0064) get delay cells at their own pins
 # (flow/top/hold_mend.tcl), with 30 ps of setup kept
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-mend_hold fast 8.0 30.0 $hold_cells 15.0 4 grt_hold_mend {estimate_parasitics -global_routing}
+mend_hold fast 8.0 30.0 $::hold_mend_cells 15.0 4 grt_hold_mend {estimate_parasitics -global_routing}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 detailed_placement

@@ -18,8 +18,11 @@
 # their endpoint's cell and are legalized by the caller; ANNOTATE, run in the
 # caller's frame after each round, gives the new nets parasitics. Returns the
 # number of cells added; the endpoints left are printed.
+
+# The kit's delay cells, smallest delay first, as both callers give them
+set ::hold_mend_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 proc mend_hold {corner margin keep cells step rounds prefix annotate} {
-  set block [ord::get_db_block]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     # Path ends go stale once the netlist changes, so every endpoint is

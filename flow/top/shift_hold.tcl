@@ -63,8 +63,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $copy_clock_pins] < 100} {
   error "shift_hold: only [llength $copy_clock_pins] configuration copy registers found"
 }
-set_clock_uncertainty -hold 88 $copy_clock_pins
-puts "shift_hold: 80 ps more hold uncertainty on [llength $copy_clock_pins] configuration copy registers"
+# A pin's uncertainty takes the place of the clock's (8 ps in the SDC)
+set copy_margin 80
+set_clock_uncertainty -hold [expr {8 + $copy_margin}] $copy_clock_pins
+puts "shift_hold: $copy_margin ps more hold uncertainty on [llength $copy_clock_pins] configuration copy registers"
 
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -min -40 $ring_outputs
@@ -74,9 +76,8 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 # Endpoints that repair leaves get delay cells at their own pins
 # (flow/top/hold_mend.tcl)
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 foreach corner {fast slow} {
-  mend_hold $corner 10.0 100.0 $hold_cells 15.0 4 shift_hold_mend_$corner {estimate_parasitics -placement}
+  mend_hold $corner 10.0 100.0 $::hold_mend_cells 15.0 4 shift_hold_mend_$corner {estimate_parasitics -placement}
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
