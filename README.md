@@ -55,7 +55,7 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-7, top-signoff-8 (fc279aa) |
 | Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-6 (top-route-13) |
 | Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-6 (top-route-13) |
-| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 26 of 30 and 19 of 20 | tile-signoff-2, top-func-10 and top-signoff-5 (a02c6b2) |
+| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 26 of 30 and 19 of 20 | tile-signoff-2, top-func-10 (a02c6b2), top-signoff-8 (fc279aa) |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
 `LANES` is 8. A smaller lane count would bring the tile nearer its planned 23,000 cells but cannot reach
