@@ -9,6 +9,7 @@ source flow/top/balance.tcl
 source flow/top/pin_cells.tcl
 source flow/top/tile_clock.tcl
 source flow/top/scan_clock.tcl
+source flow/top/leaf_split.tcl
 
 read_db $::env(INPUT_ODB)
 release_pin_cells
@@ -85,6 +86,29 @@ estimate_parasitics -placement
 # Repeaters on the scan clock's wires to both muxes (flow/top/scan_clock.tcl)
 buffer_scan_clock scan_clk BUFx8_ASAP7_75t_L 60.0
 
+# Leaves wider than 45 um (width plus height) or over 50 ps of slew at the
+# slow corner share their registers between copies of their driver
+# (flow/top/leaf_split.tcl), ahead of the balance, which then sees their
+# latency
+split_wide_leaves 45.0 50.0 slow
+
+# The builder's own repair of long clock wires works to 167 um and only on
+# the root's wire, and on top-route-13's tree stage the upper nets' far
+# ends read 60 to 141 ps of slew at the slow corner (the leaf drivers'
+# inputs), where the routed wires then moved the leaves most. The root's
+# wire gets repeaters every 80 um, every clock load more than 70 um from
+# its driver a repeater of its own group (flow/top/leaf_split.tcl), and
+# drivers whose loads still read over 60 ps a larger size; the balance
+# below takes up the latency that they change.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 80
+estimate_parasitics -placement
+repeat_far_clock_loads 70.0 40.0 BUFx12_ASAP7_75t_L
+estimate_parasitics -placement
+strengthen_clock_drivers 60.0 slow
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
@@ -98,6 +122,13 @@ balance_tree core_clk core_clock branch BUFx4_ASAP7_75t_L 22.0
 balance_tree core_clk core_clock branch BUFx4_ASAP7_75t_L 22.0
 balance_tree core_clk core_clock leaf   BUFx4_ASAP7_75t_L 22.0
 balance_tree core_clk core_clock leaf   BUFx4_ASAP7_75t_L 22.0
+
+# Subtrees between the gates and the leaves that stand a step off, three
+# passes, then the port registers that still stand more than 25 ps early;
+# the routed clock wires move a leaf by 12 ps (one standard deviation,
+# top-tree-probe-1), which leaves the rest of sign-off's 45.5 ps
+balance_subtrees core_clk core_clock BUFx4_ASAP7_75t_L 22.0 22.0 3
+trim_port_registers core_clk BUFx4_ASAP7_75t_L 22.0 25.0 cts_port_trim 1 {estimate_parasitics -placement}
 
 # ----------------------------------------------------------------------------
 # Tile branch

@@ -7,6 +7,7 @@ source flow/top/sdc_read.tcl
 source flow/common/reports.tcl
 source flow/top/trees.tcl
 source flow/top/hold_mend.tcl
+source flow/top/balance.tcl
 
 read_db $::env(INPUT_ODB)
 read_both_corners
@@ -107,6 +108,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* ICG*}
 
 global_route -start_incremental -allow_congestion
 
+# Port registers more than 25 ps early on these parasitics get trim
+# buffers at their clock pins (flow/top/balance.tcl). Routed, the clock
+# wires of top-route-13 moved the result stations' leaves 42 ps later than
+# the tree stage's estimate; against global route's estimate, the registers
+# moved by 13.6 ps (standard deviation, top-grt-probe-1) instead of 21.3.
+# Late registers stay: a move up the tree edits the database directly,
+# which the incremental estimate does not follow (EST-0104, as did the
+# leaf split of the tree stage, tried here first). The repair below
+# estimates the new nets itself. insert_buffer places its buffer through
+# the detailed placer, whose grid a session sets up in its first
+# detailed_placement: without one, the first trim buffer stopped the
+# session with a floating-point exception in dpl::Opendp::pointOffMacro
+# (top-grt-probe-3).
+detailed_placement
+trim_port_registers core_clk BUFx4_ASAP7_75t_L 22.0 25.0 grt_port_trim 0 {}
+
 # The clamps are dont_touch, so that they keep their masters, and OpenROAD
 # then refuses a buffer ahead of their pins. On global-route parasitics a
 # clamp enable net missed its slew or capacitance limit, and repair_design
@@ -130,9 +147,12 @@ if {![dict size $clamp_masters]} {
 # ran 388 um unbuffered from the west pin to a gate beside the south result
 # buffer, and read 0.54 ns of slew routed against the 0.32 ns limit (the
 # worst setup path of top-signoff-6 ends there); 181 signal nets of that
-# database span more than 200 um.
+# database span more than 200 um. With that, top-signoff-8 still read 46
+# pins over the slew limit at the slow corner (up to 0.393 ns), on nets of
+# 150 to 176 um behind BUFx3 and BUFx5 placement buffers, so long nets now
+# get repeaters from 150 um and slew keeps a margin of 30%.
 unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 200
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 set resized 0
 dict for {name master} $clamp_masters {

@@ -165,7 +165,7 @@ scan-top: place-top
 # repair in scan shift, whose paths the functional constraints hold still
 TOP_ISO_SDC   := constraints/hiz_top_iso.sdc
 TOP_SHIFT_SDC := constraints/hiz_top_shift.sdc
-TOP_TIMING    := $(TOP_COMMON) flow/top/sdc_read.tcl flow/top/trees.tcl flow/top/balance.tcl flow/top/pin_cells.tcl flow/top/tile_clock.tcl flow/top/scan_clock.tcl $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
+TOP_TIMING    := $(TOP_COMMON) flow/top/sdc_read.tcl flow/top/trees.tcl flow/top/balance.tcl flow/top/pin_cells.tcl flow/top/tile_clock.tcl flow/top/scan_clock.tcl flow/top/leaf_split.tcl $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 TOP_TILE_LIBS  = TILE_SLOW_LIB=$(TOP_TILE_SLOW) TILE_FAST_LIB=$(TOP_TILE_FAST) REPORT_DIR=$(TOP_REPORTS)
 
 cts-top: scan-top
