@@ -762,6 +762,94 @@ produce the figure.
      - \-
      - \-
      - Shift margins, delay cells and the reset bound
+   * - top-grt-probe-2
+     - hiz_top
+     - core register clock arrivals at SS on top-route-13's tree stage database, on placement estimates and after a global route, against its routed database: registers move by 21.3 ps (standard deviation) from the estimate to routed and by 13.6 ps from global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - The core tree's leaves, far loads and port registers
+   * - top-tree-probe-2
+     - hiz_top
+     - the new tree stage on top-route-13's placement, two first versions: one stopped in the port-register balance on a clock gate's clock pin (no arrival), one with EST-0104 in repair_clock_nets after the leaf split without a new estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - The core tree's leaves, far loads and port registers
+   * - top-grt-probe-3
+     - hiz_top
+     - global route stage on top-route-13's tree database with a leaf split on global-route parasitics: EST-0104 at the estimate after the split; the split was left out
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - The core tree's leaves, far loads and port registers
+   * - top-grt-probe-4
+     - hiz_top
+     - global route stage with the port-register trims: floating-point exception in dpl::Opendp::pointOffMacro at the first insert_buffer; with a detailed_placement first (top-grt-probe-5) the trims ran (4 buffers) and the stage went on
+     - -85.0 (before)
+     - \-
+     - -19.8 (FF, before)
+     - \-
+     - \-
+     - \-
+     - \-
+     - The core tree's leaves, far loads and port registers
+   * - top-route-14
+     - hiz_top
+     - synthesis to GDS from the tree stage (commit 477fe1f): wide leaves split, far-load repeaters, subtree and port-register balances, port trims and repeaters from 150 um at global route; 0 router violations; three earlier attempts stopped at the tree stage or after it
+     - -10.1
+     - -58.7
+     - -15.5 (FF); shift -19.1 (FF)
+     - \-
+     - 0
+     - 37,377
+     - \-
+     - The core tree's leaves, far loads and port registers
+   * - top-tree-probe-3
+     - hiz_top
+     - dedicated repeater feeds from higher tree levels for the 26 late leaves of top-route-14's tree stage: the steering control leaves, 731 to 737 ps, came to 719 to 739 ps (3 repeaters over 200 to 236 um); not taken into the flow
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - The core tree's leaves, far loads and port registers
+   * - top-signoff-9
+     - hiz_top
+     - full sign-off with --record on top-route-14 (commit 477fe1f): SIGNOFF OPEN, 26 passed (drc on 249 windows, ir VDD 1.49%, power 98.32 mW, bench, mutants 26 of 30); open: slack (setup -10.1 ps, hold -15.2 ps at FF, shift hold -19.1 ps), clocks (port skew 107.5 ps, 13 of 950; clock slew 61.3 ps at 5 pins), electrical (one slew pin), lvs (tool: row)
+     - -10.1
+     - -59.0
+     - -15.2 (FF); shift -19.1 (FF)
+     - \-
+     - 0
+     - 37,377
+     - 5,690.1
+     - The core tree's leaves, far loads and port registers
+   * - own-checks-7
+     - both
+     - the project's own checks on tile-route-4 and top-route-14: all pass but flat timing (func setup -80.5 ps at SS, hold -27.2 ps at FF; iso and shift stopped unfinished)
+     - -80.5 (flat)
+     - -4375.3 (flat)
+     - -27.2 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's Own Checks
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

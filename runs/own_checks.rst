@@ -295,3 +295,42 @@ so the port paths into the result buffers read 54 ps worse flat. The
 configuration copies' shift hold, -51.5 ps flat in own-checks-4, no longer
 misses.
 
+
+9. On the final top of top-route-14 (own-checks-7)
+==================================================
+
+``make checks-own CHECK_FLAT_JOBS=1 -k`` on the final databases of
+tile-route-4 and top-route-14 (commit 477fe1f), beside top-signoff-9. No
+check script changed since own-checks-5, so the bad inputs were not run
+again. Flat timing had finished its functional mode when this record was
+written and was stopped in the iso mode's slow corner; iso and shift flat
+timing were not run on top-route-14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - clamps
+     - PASS: 3,416 tile output pins, each reaching clamp inputs only
+   * - scan shift, tile and top
+     - PASS: tile 4 chains (longest 2,013 flops), top 36 chains (longest
+       2,017), 256 bits each, tiles as a chain model
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 2.18% of 37,369 cells
+   * - top floorplan targets
+     - PASS: tiles, channels, pin sides and routing layers as planned
+   * - tile cell in the top GDS
+     - PASS: the top's ``hiz_tile`` equals the tile GDS, 1,520 tap cells
+   * - flat timing, func
+     - FAIL: setup -80.5 ps at SS (122 endpoints, TNS -4,375 ps; among them
+       the result buffers' output clock gate enables), hold -27.2 ps at FF
+       (911 endpoints, the link stages into the tiles' ``link_data_q``);
+       own-checks-6 read -107.8 ps and -30.4 ps (432 endpoints)
+   * - flat timing, iso and shift
+     - not run to the end (stopped)

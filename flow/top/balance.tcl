@@ -467,8 +467,9 @@ proc subtree_pins {name nodes} {
 # (45.5 ps) of the mean arrival at each corner. A port register whose own
 # leaf shares a buffer with registers on time can only be moved alone: an
 # early one gets trim buffers ahead of its clock pin, shared by the early
-# port registers of its leaf that need the same number. Late ones are
-# counted and left to the subtree balance. ANNOTATE, run in the caller's
+# port registers of its leaf that need the same number. With LATE_MOVES,
+# the late ones of one leaf then move up one buffer together, where that
+# helps (below); otherwise they are counted. ANNOTATE, run in the caller's
 # frame, gives the new nets parasitics. Returns the number of buffers.
 proc port_registers {clock} {
   # Keyed by the database's pin, since the database escapes the brackets

@@ -112,7 +112,7 @@ global_route -start_incremental -allow_congestion
 # buffers at their clock pins (flow/top/balance.tcl). Routed, the clock
 # wires of top-route-13 moved the result stations' leaves 42 ps later than
 # the tree stage's estimate; against global route's estimate, the registers
-# moved by 13.6 ps (standard deviation, top-grt-probe-1) instead of 21.3.
+# moved by 13.6 ps (standard deviation, top-grt-probe-2) instead of 21.3.
 # Late registers stay: a move up the tree edits the database directly,
 # which the incremental estimate does not follow (EST-0104, as did the
 # leaf split of the tree stage, tried here first). The repair below
@@ -120,7 +120,7 @@ global_route -start_incremental -allow_congestion
 # the detailed placer, whose grid a session sets up in its first
 # detailed_placement: without one, the first trim buffer stopped the
 # session with a floating-point exception in dpl::Opendp::pointOffMacro
-# (top-grt-probe-3).
+# (top-grt-probe-4).
 detailed_placement
 trim_port_registers core_clk BUFx4_ASAP7_75t_L 22.0 25.0 grt_port_trim 0 {}
 

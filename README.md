@@ -13,11 +13,11 @@ and the isolation clamps on the always-on rail (`VDD`).
 The design is **not signed off**. The tile is routed to GDS and its full sign-off ends in SIGNOFF PASS
 (tile-signoff-3, on commit 56d36ab, recorded in `runs/signoff.csv`; repeated with the same figures in
 tile-signoff-4 to tile-signoff-7, the last on the RTL of design review R28). The top is routed to GDS with the
-tile's GDS merged and no router violation. Its last full sign-off (top-signoff-8, on top-route-13, commit
-fc279aa, recorded in `runs/signoff.csv`) ended in SIGNOFF OPEN: 26 checks pass, drc on 249 sampled windows and
-the static drop of every rail among them, and functional setup and hold, slew, port skew, clock slew and
-the tiles' wells (a `tool:` row) stay open; each stands in `signoff/pending` with its figure. Shift hold,
-removal and the reset pins' bound pass since this run.
+tile's GDS merged and no router violation. Its last full sign-off (top-signoff-9, on top-route-14, commit
+477fe1f, recorded in `runs/signoff.csv`) ended in SIGNOFF OPEN: 26 checks pass, drc on 249 sampled
+windows and the static drop of every rail among them, and functional setup (-10.1 ps) and hold (-15.2 ps
+at FF), shift hold (-19.1 ps at FF), one slew pin, port skew (107.5 ps), clock slew (61.3 ps against
+60 ps) and the tiles' wells (a `tool:` row) stay open; each stands in `signoff/pending` with its figure.
 
 The RTL was frozen at commit d40d4d8. Two changes followed with reasons from the first full sign-off of
 the top (design review R25 and R26, commit c1d1bb1). A third, local reset stages in the top's units
@@ -37,25 +37,26 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
 | Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2, 56d36ab |
 | Core clock at SS, top after its clock trees | 909 ps | WNS -16.0 ps (placement estimate); -141.7 ps at global route, -13.5 ps after repair there | top-route-10, baf8d2f |
-| Core clock at SS, top routed | 909 ps | WNS -53.5 ps in full sign-off (68 endpoints, vis0_ready into the north result buffer's read select) | top-signoff-8 (top-route-13, fc279aa) |
-| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top -27.6 ps at FF in func and shift (127 endpoints, tile result data into the north result stations), -8.1 ps at TT | tile-signoff-4 (567ed76), top-signoff-8 (fc279aa) |
-| Top core tree at SS | figure only | routed 547.4 to 807.7 ps, mean 658.2 ps | top-route-8 (bebfe9c) |
-| Top routing | no overflow, then clean | 0 router violations and sign-off's routing check clean on top-route-13; global route still overflows in the M7 gcell rows along the tiles' spine-side edges | top-signoff-8 |
+| Core clock at SS, top routed | 909 ps | WNS -10.1 ps in full sign-off (10 endpoints, 59.0 ps in all; the steering bus select into link stage 6, vis0_ready into the north result buffer's read select) | top-signoff-9 (top-route-14, 477fe1f) |
+| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top -15.2 ps at FF in func (8 endpoints, vis0_ready into the north result buffer's read select), -0.7 ps at TT; shift -19.1 ps at FF (13 endpoints, the configuration copies) | tile-signoff-4 (567ed76), top-signoff-9 (477fe1f) |
+| Top core tree at SS | figure only | routed 613.9 to 848.3 ps, mean 685.9 ps (the flow's extraction) | top-route-14 (477fe1f) |
+| Top clocks: port skew, clock slew | 45.5 ps; 60 ps at TT | port skew 107.5 ps at SS (13 of 950 port registers); clock slew 61.3 ps at 5 of 6,330 pins | top-signoff-9 (top-route-14, 477fe1f) |
+| Top routing | no overflow, then clean | 0 router violations and sign-off's routing check clean on top-route-14; global route still overflows in the M7 gcell rows along the tiles' spine-side edges | top-signoff-9 |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2, 56d36ab |
-| Top DRC | clean | pass on 249 of 1,242 sampled windows (113,998 markers only in rules that stock blocks break) | top-signoff-8 (top-route-13, fc279aa) |
+| Top DRC | clean | pass on 249 of 1,242 sampled windows (115,407 markers only in rules that stock blocks break) | top-signoff-9 (top-route-14, 477fe1f) |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
-| Top cells | about 15,000 planned | 20,096 synthesized, 36,041 routed | top-signoff-8 (top-route-13, fc279aa) |
+| Top cells | about 15,000 planned | 20,096 synthesized, 37,377 routed | top-route-14 (477fe1f) |
 | Tile aspect | 1.2:1 | 1.200 (125.388 x 104.490 um) | tile-place-1 |
 | Tile utilization | 54% final | 54.4% routed | tile-signoff-2, 56d36ab |
 | Tile M6 reserved for the top | a third | 32.9 of 104.5 um of height | tile-place-1 |
 | Top channels | at most 12 um | 11.880 spine, 11.808 strips, 4.050 edges, 3.924 to 4.068 gaps | top-place-3 |
-| SLVT share | at most 28% | tile 20.01%, top 2.08% (final databases) | own-checks-6 (top-route-13) |
-| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top VDD 1.47%, VSS 1.32%, VDD_TILE 1.30% against sign-off's top share of 1.8% | tile-signoff-2 (56d36ab), top-signoff-8 (top-route-13, fc279aa) |
+| SLVT share | at most 28% | tile 20.01%, top 2.18% (final databases) | own-checks-7 (top-route-14) |
+| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top VDD 1.49%, VSS 1.39%, VDD_TILE 1.30% against sign-off's top share of 1.8% | tile-signoff-2 (56d36ab), top-signoff-9 (top-route-14, 477fe1f) |
 | Tile power, workload at TT | figure only | 10.02 mW (clock 2.64 mW, leakage 0.14 mW) | tile-signoff-2 |
-| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-7, top-signoff-8 (fc279aa) |
-| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-6 (top-route-13) |
-| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-6 (top-route-13) |
-| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 26 of 30 and 19 of 20 | tile-signoff-2, top-func-10 (a02c6b2), top-signoff-8 (fc279aa) |
+| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-7, top-signoff-9 (477fe1f) |
+| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-7 (top-route-14) |
+| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-7 (top-route-14) |
+| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20 (tile-signoff-2); top 26 of 30 and 19 of 20 | tile-signoff-2, top-func-10 (a02c6b2), top-signoff-9 (477fe1f) |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
 `LANES` is 8. A smaller lane count would bring the tile nearer its planned 23,000 cells but cannot reach
@@ -65,34 +66,33 @@ about 37,000 cells instead, within the specification's tile limit of 46,000.
 ## Open items
 
 Every check that sign-off does not pass stands in `signoff/pending` with its figure and cause. At the top
-level, from top-signoff-8 (full, top-route-13, the present flow):
+level, from top-signoff-9 (full, top-route-14, the present flow):
 
-- Clock tree: the routed core tree's leaves spread 560 to 788 ps at SS. Port skew is 76.6 ps at SS against
-  45.5 ps (26 of 950 port registers; the worst, `u_power.status_isolated`, sits at the die's lower west
-  corner 100 um below the long-wire repeater that feeds its leaf), and clock slew 162.3 ps against 60 ps at
-  53 clock pins at TT (gated leaf nets up to 89 um across). Most of the skew is left by the tree stage itself:
-  on its placement estimate 290 core registers already stand more than 45.5 ps from the mean (top-tree-probe-1).
-- Setup at SS: -53.5 ps (68 endpoints), `vis0_ready` and `vis1_ready` into the result buffers' read select,
-  whose leaves stand off the port budget's reference register: the same paths need a hold cell at FF.
-- Hold: -27.6 ps at FF and -8.1 ps at TT in func and shift (127 endpoints at FF), the tiles' result data
-  into the north result stations, whose clock comes 50 ps after the mean.
-- Slew: 46 pins at SS (55 on top-route-12; `core_rst_n`'s net now has repeaters).
-- Shift hold on the ring-to-core configuration copies, output hold in shift, removal and the reset pins'
-  bound pass since top-signoff-8. The reset pins' input delays were corrected in commit fc279aa to count
-  the one-period bound from the pin, as the SDC states it; with the reference register's latency the bound
-  had left about 205 ps.
-- Mutants at the top: 26 of 30 caught (top-signoff-8), at the bar. The four survivors (the power control's
+- Port skew: 107.5 ps at SS against 45.5 ps, 13 of 950 port registers (26 in top-signoff-8). They sit at the
+  die's west side, at the far ends of the core tree: `u_power.status_isolated` (+107.6 ps, a port register
+  in the functional mode alone, which the flow's own port-register set misses, so its leaf is not balanced)
+  and twelve steering control registers (+79.4 ps). The tree stage now splits wide leaves, repeats far clock
+  loads and balances subtrees and port registers, but these leaves can neither move up the tree nor be fed
+  earlier by a repeater chain (top-tree-probe-3); raising the mean by trimming the early subtrees is next.
+- Clock slew: 61.3 ps against 60 ps at 5 clock pins at TT (`u_south_config.cfg`; 162.3 ps at 53 pins before).
+- Setup at SS: -10.1 ps (10 endpoints; -53.5 ps and 68 before), the steering bus select into link stage 6,
+  launched from a late west-side leaf, and `vis0_ready` into the north result buffer's read select.
+- Hold: -15.2 ps at FF and -0.7 ps at TT in func (8 endpoints, `vis0_ready` into the north result buffer's
+  read select, which global route's delay cells cannot take within its setup); shift hold -19.1 ps at FF
+  (13 endpoints, mostly the ring-to-core configuration copies, which passed in top-signoff-8).
+- Slew: one pin at 0.335 ns against 0.32 ns (46 pins before).
+- Mutants at the top: 26 of 30 caught (top-signoff-9), at the bar. The four survivors (the power control's
   drain term, a tile's idle constant, the scan output gate, a row's idle term) have no bench case that
   reaches them through the interface.
 - The well check of lvs reports the tiles' own 1,520 n-wells without a tap, since at the top it does not
   reach the tap cells inside the hardened tile. This is a limit of the sign-off command (tried again in
-  top-signoff-7 and top-signoff-8 with signoff 1.6d, same result); the project's check `make check-tile-cell`
-  stands in and shows that the top's tile cell equals the tile GDS that passed the tile's sign-off, tap
-  cells included.
+  top-signoff-7, top-signoff-8 and top-signoff-9 with signoff 1.6d, same result); the project's check
+  `make check-tile-cell` stands in and shows that the top's tile cell equals the tile GDS that passed the
+  tile's sign-off, tap cells included.
 - drc judged 249 of the die's 1,242 windows, drawn by the command; other windows were not checked.
-- The project's own checks on top-route-13 (own-checks-6) pass but for flat timing: setup -107.8 ps at SS
-  (the result buffers' read select, counted from a tile register as the port reference), hold -30.4 ps at
-  FF (link stages into the tiles' link registers).
+- The project's own checks on top-route-14 (own-checks-7) pass but for flat timing: functional setup
+  -80.5 ps at SS and hold -27.2 ps at FF (link stages into the tiles' link registers); the iso and shift
+  modes of flat timing were stopped unfinished.
 - The repair round on the routed top (`make top TOP_ECO=1`) routes the whole top again, since the
   detailed router takes kept wires as obstacles; its routed result has not been seen.
 
