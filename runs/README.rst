@@ -808,7 +808,7 @@ produce the figure.
      - The core tree's leaves, far loads and port registers
    * - top-route-14
      - hiz_top
-     - synthesis to GDS from the tree stage (commit 477fe1f): wide leaves split, far-load repeaters, subtree and port-register balances, port trims and repeaters from 150 um at global route; 0 router violations; three earlier attempts stopped at the tree stage or after it
+     - synthesis to GDS from the tree stage (commit 477fe1f): wide leaves split, far-load repeaters, subtree and port-register balances, port trims and repeaters from 150 um at global route; 0 router violations; four earlier attempts stopped at the tree stage or after it
      - -10.1
      - -58.7
      - -15.5 (FF); shift -19.1 (FF)

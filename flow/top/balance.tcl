@@ -61,7 +61,7 @@ proc leaf_root {iterm register_root} {
 # A late root pin moves up one level, onto the input net of the clock buffer
 # that drives it, which skips that buffer's delay. With MAX_DISTANCE, the
 # move is made only where the upper net's driver lies within that many um
-# of the pin (Manhattan): on top-route-14's first tree stage the leaf
+# of the pin (Manhattan): on the fourth attempt of top-route-14 the leaf
 # balance moved the steering control registers' leaf drivers onto a
 # repeater's net 148 um away, which took back the far-load repeaters and
 # left those registers 91 to 97 ps after the mean.

@@ -27,6 +27,17 @@ proc leaf_runs {iterms span max_span slew max_slew} {
   return [expr {min(4, min($runs, [llength $iterms] / 2))}]
 }
 
+# Centre, in database units, of loads given as {iterm x y}
+proc load_centre {loads} {
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    incr sx [lindex $load 1]
+    incr sy [lindex $load 2]
+  }
+  return [list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]]
+}
+
 proc split_wide_leaves {max_span max_slew corner} {
   set block [ord::get_db_block]
   set added 0
@@ -90,13 +101,7 @@ proc split_wide_leaves {max_span max_slew corner} {
       set first [expr {$run * $count / $runs}]
       set last  [expr {($run + 1) * $count / $runs - 1}]
       set group [lrange $sinks $first $last]
-      set sx 0; set sy 0
-      foreach sink $group {
-        incr sx [lindex $sink 1]
-        incr sy [lindex $sink 2]
-      }
-      set cx [expr {$sx / [llength $group]}]
-      set cy [expr {$sy / [llength $group]}]
+      lassign [load_centre $group] cx cy
       if {$run == 0} {
         # The first run keeps the original driver and net
         set run_inst $inst
@@ -218,13 +223,7 @@ proc repeat_far_clock_loads {distance group buffer} {
   foreach job $jobs {
     lassign $job net dx dy groups
     foreach loads $groups {
-      set sx 0; set sy 0
-      foreach load $loads {
-        incr sx [lindex $load 1]
-        incr sy [lindex $load 2]
-      }
-      set cx [expr {$sx / [llength $loads]}]
-      set cy [expr {$sy / [llength $loads]}]
+      lassign [load_centre $loads] cx cy
       set location [list [ord::dbu_to_microns [expr {($dx + $cx) / 2}]] [ord::dbu_to_microns [expr {($dy + $cy) / 2}]]]
       set pins [lmap load $loads {
         set iterm [lindex $load 0]
