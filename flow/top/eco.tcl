@@ -5,12 +5,18 @@
 # parasitics routes each new buffer at once in a congested maze, and one
 # such session ran past 22 minutes. This round works on the routed top
 # instead, once for each mode that SDC_FILE gives: it extracts the routed
-# wires, repairs slew, capacitance and fanout, then hold at both corners,
-# legalizes the new and resized cells alone, routes the changed nets
-# globally, takes the wires off every signal net, routes the whole top again
-# in detail from the guides, and extracts again for its report.
+# wires, moves late clock subtrees onto earlier nets (flow/top/graft.tcl),
+# repairs setup, slew, capacitance and fanout, then hold at both corners,
+# legalizes the new and resized cells alone, and then either takes the
+# wires off the nets it changed and leaves routing to a later round, or
+# takes the wires off every signal net and routes the whole top again in
+# detail from the guides, and extracts again for its report.
 #
 # ECO_NAME           prefix of the stage's reports
+# ECO_GRAFT          tolerance, target, radius, residual, buffer and its
+#                    delay for graft_late_subtrees (ps, ps, um, ps, cell,
+#                    ps), empty for none
+# ECO_SETUP_MARGIN   setup margin in ps for a setup repair, empty for none
 # ECO_FREE_PORTS     port=value pairs held by case analysis, set free for
 #                    the electrical repair alone
 # ECO_HOLD_MARGIN    hold margin in ps
@@ -23,6 +29,10 @@ source flow/common/timing.tcl
 source flow/top/sdc_read.tcl
 source flow/common/reports.tcl
 source flow/top/clamps.tcl
+source flow/top/balance.tcl
+source flow/top/graft.tcl
+source flow/top/hold_mend.tcl
+source flow/top/hold_fanin.tcl
 
 read_db $::env(INPUT_ODB)
 read_both_corners
@@ -93,6 +103,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each net's pins, so that a round without detailed route can take the
+# wires off the nets whose pins it changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
 # Cells this stage locked go back to PLACED (repair may have removed some)
 proc unlock_cells {locked} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -107,6 +132,18 @@ proc unlock_cells {locked} {
 # ----------------------------------------------------------------------------
 # New nets are estimated by the incremental global route
 global_route -start_incremental -allow_congestion
+
+# Late clock subtrees onto earlier nets, before any repair reads the clock
+if {[llength $::env(ECO_GRAFT)]} {
+  # insert_buffer in a fresh session dies in the detailed placer's macro
+  # test (SIGFPE in dpl::Opendp::pointOffMacro, top-grt-probe-4) unless the
+  # placer has run once; every cell is locked, so nothing moves
+  detailed_placement
+  set grafts [graft_late_subtrees core_clk {*}$::env(ECO_GRAFT)]
+  puts "eco: $grafts clock subtrees grafted"
+  puts [format "eco: after the grafts, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
+}
 
 # Clock leaves whose register pins are over the slew target get a stronger
 # driver. The tree builder sized its leaf buffers on estimated wires, and
@@ -167,9 +204,18 @@ foreach {port value} $free_ports {
   set_case_analysis $value [get_ports $port]
 }
 
+if {[llength $::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  puts [format "eco: after setup repair, setup %.1f ps at SS" [worst_slack_at max slow]]
+}
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+# What repair leaves, on the short path's own branch (flow/top/hold_fanin.tcl)
+mend_hold_fanin fast $::env(ECO_HOLD_MARGIN) 8.0 2.0 $::hold_mend_cells 12.0 3 ${name}_hold_branch {}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+puts [format "eco: after hold repair, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+  [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
 
 # Locked again, except the resized cells, for the legalization; new cells
 # are placed and free
@@ -200,11 +246,36 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells [$inst getName]]} { incr added }
 }
 if {!$::env(ECO_DETAIL_ROUTE)} {
+  # A wire that no longer reaches every pin of its net would be extracted
+  # as it stands; the next round reads such nets unrouted instead, as pin
+  # loads alone, until its detailed route
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getName]
+      if {![dict exists $cells $cell]} { set moved 1; break }
+      lassign [dict get $cells $cell] master x y
+      set box [[$iterm getInst] getBBox]
+      if {$master ne [[[$iterm getInst] getMaster] getName] || $x != [$box xMin] || $y != [$box yMin]} {
+        set moved 1
+        break
+      }
+    }
+    if {$moved || ![dict exists $pins_before [$net getName]] ||
+        [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+      odb::dbWire_destroy $wire
+      incr unrouted
+    }
+  }
   global_connect
   global_route -end_incremental -allow_congestion
-  puts "eco: $added cells added; detailed route left to the next round"
+  puts "eco: $added cells added, $unrouted changed nets unrouted; detailed route left to the next round"
   write_db $::env(OUTPUT_ODB)
-  return
+  exit
 }
 set unrouted 0
 foreach net [$block getNets] {

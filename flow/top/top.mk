@@ -185,26 +185,33 @@ grt-top: cts-top
 route-top: grt-top
 	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS),12)
 
-# Repair rounds on the routed top, shift mode first and functional last:
-# slew, clock leaves and hold on each round's own extraction. The shift
-# round leaves its new nets to the functional round, which routes the whole
-# top again in detail (flow/top/eco.tcl). Shift keeps 10 ps of hold for the
-# functional round's resizing.
-TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10 ECO_CLOCK_SLEW=60
+# Repair rounds on the routed top, functional mode first and shift last.
+# The functional round moves the west edge's late clock subtrees onto
+# earlier nets (flow/top/graft.tcl: tolerance 35 ps, 30 ps of lateness
+# kept, donors within 40 um and 15 ps of the wanted arrival, directly or
+# through one BUFx4 of about 30 ps), repairs setup
+# with 5 ps of margin, the clock leaves, slew and hold, and takes the wires
+# off the nets it changed. The shift round comes last, since the grafts
+# move the launch of scan paths out of those subtrees; it repairs hold and
+# routes the whole top again in detail (flow/top/eco.tcl).
+TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10
+TOP_ECO_TCL  := flow/top/clamps.tcl flow/top/graft.tcl flow/top/hold_mend.tcl flow/top/hold_fanin.tcl
 
 eco-top: route-top
-	$(call top_openroad,5_3_1_eco_shift,flow/top/eco.tcl,5_2_route,$(TOP_SHIFT_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
-	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_1_eco_shift \
-	  ECO_FREE_PORTS='scan_mode=1' ECO_HOLD_MARGIN=10 ECO_DETAIL_ROUTE=0,12)
-	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_1_eco_shift,$(TOP_SDC) $(TOP_TIMING) flow/top/clamps.tcl,\
-	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_eco \
-	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=5 ECO_DETAIL_ROUTE=1,12)
+	$(call top_openroad,5_3_1_eco_func,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
+	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_1_eco_func \
+	  ECO_GRAFT='35 30 40 15 BUFx4_ASAP7_75t_L 30' ECO_SETUP_MARGIN=5 ECO_CLOCK_SLEW=60 \
+	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=5 ECO_DETAIL_ROUTE=0,12)
+	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_1_eco_func,$(TOP_SHIFT_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
+	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_eco \
+	  ECO_GRAFT= ECO_SETUP_MARGIN= ECO_CLOCK_SLEW=0 \
+	  ECO_FREE_PORTS='scan_mode=1' ECO_HOLD_MARGIN=10 ECO_DETAIL_ROUTE=1,12)
 
-# The repair rounds are left out of the default flow until a round has
-# routed clean and been signed off. The router takes the database's wires
-# as obstacles, so a round routes the whole top again (about as long as the
-# route stage).
-TOP_ECO ?= 0
+# The repair rounds are part of the default flow; TOP_ECO=0 takes the
+# final database from the route stage instead. The router takes the
+# database's wires as obstacles, so the shift round routes the whole top
+# again (about as long as the route stage).
+TOP_ECO ?= 1
 TOP_ROUTED := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_2_route)
 
 final-top: $(if $(filter 1,$(TOP_ECO)),eco-top,route-top)
