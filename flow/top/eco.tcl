@@ -211,8 +211,10 @@ if {[llength $::env(ECO_SETUP_MARGIN)]} {
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+puts [format "eco: after repair_timing -hold, setup %.1f ps at SS, hold %.1f ps at FF" \
+  [worst_slack_at max slow] [worst_slack_at min fast]]
 # What repair leaves, on the short path's own branch (flow/top/hold_fanin.tcl)
-mend_hold_fanin fast $::env(ECO_HOLD_MARGIN) 8.0 2.0 $::hold_mend_cells 12.0 3 ${name}_hold_branch {}
+mend_hold_fanin fast $::env(ECO_HOLD_MARGIN) 8.0 $::hold_fanin_cells 3 ${name}_hold_branch {}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 puts [format "eco: after hold repair, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]

@@ -11,15 +11,22 @@
 # long path.
 #
 # Each round reads the worst hold path of every endpoint under MARGIN ps at
-# CORNER and walks it back from the endpoint: the first input pin of a
-# combinational cell whose setup slack (over all paths through it) is at
-# least KEEP ps and RATIO times the missing hold gets a delay cell ahead of
-# it. CELLS goes from the smallest delay to the largest; a miss of STEP ps
-# or more takes the next one up. A pin serves every endpoint behind it, so
-# each pin takes one cell a round. ANNOTATE, run in the caller's frame after
-# each round, gives the new nets parasitics. Returns the number of cells.
+# CORNER, worst first, and walks it back from the endpoint: the first input
+# pin of a combinational cell whose setup slack (over all paths through it)
+# is at least KEEP ps above the cell's own delay at SS gets a delay cell
+# ahead of it. CELLS lists the delay cells, smallest first, with their delay
+# at FF and at SS (ps, the kit's tables at small load, the SS figure
+# rounded up for slew and load); the first whose FF delay covers the miss is
+# taken, or else the largest smaller one that the pin's setup allows, which
+# mends part of the miss. A pin on a path that already took a cell this round is no
+# candidate, unless it is that cell's own pin, so no path takes two. A
+# first version asked for setup of twice the miss, although the cell it
+# takes can cost several times the miss at SS; the round with it ended at
+# -17.1 ps of setup after both hold repairs (top-eco-probe-6).
+# ANNOTATE, run in the caller's frame after each round, gives the new nets
+# parasitics. Returns the number of cells.
 
-proc mend_hold_fanin {corner margin keep ratio cells step rounds prefix annotate} {
+proc mend_hold_fanin {corner margin keep cells rounds prefix annotate} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set chosen [dict create]
@@ -35,9 +42,16 @@ proc mend_hold_fanin {corner margin keep ratio cells step rounds prefix annotate
       }
       lappend paths [list [get_property $path slack] [get_full_name [get_property $path endpoint]] $pins]
     }
-    foreach entry $paths {
+    set used [dict create]
+    foreach entry [lsort -real -index 0 $paths] {
       lassign $entry slack end pins
       set need  [expr {$margin - $slack}]
+      # Cells from the first that covers the miss down to the smallest
+      set sizes {}
+      foreach candidate $cells {
+        set sizes [linsert $sizes 0 $candidate]
+        if {[lindex $candidate 1] >= $need} break
+      }
       set found ""
       foreach pin [lreverse $pins] {
         if {[$pin is_top_level_port]} break
@@ -49,33 +63,42 @@ proc mend_hold_fanin {corner margin keep ratio cells step rounds prefix annotate
           if {[get_full_name $pin] eq $end} continue
           break
         }
+        set name [get_full_name $pin]
+        if {[dict exists $used $name] && ![dict exists $chosen $name]} continue
         set setup [get_property $pin slack_max]
         if {![string is double -strict $setup]} continue
-        if {$setup >= max($keep, $ratio * $need)} {
-          set found [get_full_name $pin]
-          break
+        foreach candidate $sizes {
+          lassign $candidate cell fast slow
+          if {$setup >= $keep + $slow} {
+            set found $name
+            break
+          }
         }
+        if {$found ne ""} break
       }
       if {$found eq ""} {
         lappend left [format "%s %.1f ps" $end $slack]
         continue
       }
       # The worst endpoint behind a pin sizes its cell
-      if {![dict exists $chosen $found] || [dict get $chosen $found] < $need} {
-        dict set chosen $found $need
+      if {![dict exists $chosen $found]} {
+        dict set chosen $found $cell
+        if {$fast < $need} {
+          lappend left [format "%s %.1f ps, %s at %s covers %.0f ps" $end $slack $cell $found $fast]
+        }
       }
+      foreach pin $pins { dict set used [get_full_name $pin] 1 }
     }
-    dict for {name need} $chosen {
+    dict for {name cell} $chosen {
       set pin   [get_pins $name]
-      set index [expr {min([llength $cells] - 1, int($need / $step))}]
       set box   [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-      insert_buffer -buffer_cell [lindex $cells $index] -load_pins [list $pin] \
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
         -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
-      puts [format "mend_hold_fanin: %s, %.1f ps short, %s" $name $need [lindex $cells $index]]
+      puts "mend_hold_fanin: $name, $cell"
       incr added
     }
-    puts [format "mend_hold_fanin: round %d at %s, %d endpoints under %.1f ps, %d delay cells, %d endpoints without a branch pin" \
+    puts [format "mend_hold_fanin: round %d at %s, %d endpoints under %.1f ps, %d delay cells, %d endpoints left or mended in part" \
       $round $corner [llength $paths] $margin [dict size $chosen] [llength $left]]
     foreach line $left {
       puts "mend_hold_fanin:   left $line"
@@ -84,4 +107,12 @@ proc mend_hold_fanin {corner margin keep ratio cells step rounds prefix annotate
     uplevel 1 $annotate
   }
   return $added
+}
+
+# The kit's delay cells: name, delay at FF and at SS in ps
+set ::hold_fanin_cells {
+  {HB1xp67_ASAP7_75t_R 13 35}
+  {HB2xp67_ASAP7_75t_R 20 55}
+  {HB3xp67_ASAP7_75t_R 28 75}
+  {HB4xp67_ASAP7_75t_R 36 100}
 }

@@ -187,21 +187,25 @@ route-top: grt-top
 
 # Repair rounds on the routed top, functional mode first and shift last.
 # The functional round moves the west edge's late clock subtrees onto
-# earlier nets (flow/top/graft.tcl: tolerance 35 ps, 30 ps of lateness
+# earlier nets (flow/top/graft.tcl: tolerance 35 ps, 20 ps of lateness
 # kept, donors within 40 um and 15 ps of the wanted arrival, directly or
-# through one BUFx4 of about 30 ps), repairs setup
-# with 5 ps of margin, the clock leaves, slew and hold, and takes the wires
-# off the nets it changed. The shift round comes last, since the grafts
-# move the launch of scan paths out of those subtrees; it repairs hold and
-# routes the whole top again in detail (flow/top/eco.tcl).
+# through one BUFx4 of about 30 ps), repairs setup with 10 ps of margin,
+# the clock leaves, slew and hold with 8 ps, and takes the wires off the
+# nets it changed. The margins and the 20 ps leave room for the new wires
+# and the whole top's new route: the grafted nets are timed without wires
+# in the round, and top-eco-probe-5's round, with 5 ps margins, left setup
+# at +4.0 ps and hold at +5.0 ps. The shift round comes last, since the
+# grafts move the launch of scan paths out of those subtrees; it repairs
+# hold with 10 ps and routes the whole top again in detail
+# (flow/top/eco.tcl).
 TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10
 TOP_ECO_TCL  := flow/top/clamps.tcl flow/top/graft.tcl flow/top/hold_mend.tcl flow/top/hold_fanin.tcl
 
 eco-top: route-top
 	$(call top_openroad,5_3_1_eco_func,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
 	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_1_eco_func \
-	  ECO_GRAFT='35 30 40 15 BUFx4_ASAP7_75t_L 30' ECO_SETUP_MARGIN=5 ECO_CLOCK_SLEW=60 \
-	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=5 ECO_DETAIL_ROUTE=0,12)
+	  ECO_GRAFT='35 20 40 15 BUFx4_ASAP7_75t_L 30' ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=60 \
+	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=8 ECO_DETAIL_ROUTE=0,12)
 	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_1_eco_func,$(TOP_SHIFT_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
 	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_eco \
 	  ECO_GRAFT= ECO_SETUP_MARGIN= ECO_CLOCK_SLEW=0 \
