@@ -850,6 +850,50 @@ produce the figure.
      - \-
      - \-
      - Project's Own Checks
+   * - top-eco-probe-4
+     - hiz_top
+     - clock paths of top-route-14's routed top read back to the mux (own script, final SPEF): two late subtrees with port registers (steering control +74.6 to +82.2 ps, u_power +76.4 to +116.3 ps); grafted onto earlier gated-tree feeds at the mean, setup fell to -77.9 ps; at +30 ps, setup repair reached +5.4 ps and hold at FF -18.3 ps
+     - -77.9 (at the mean)
+     - \-
+     - -18.3 (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Repair rounds on the routed top: clock grafts, setup and hold
+   * - top-eco-probe-5
+     - hiz_top
+     - functional repair round of commit a108987 on top-route-14's route database (5 ps margins, 30 ps kept): 2 grafts, port registers within the limit on the round's timing, setup +4.0 ps, hold +5.0 ps at FF, 25 cells; its shift round (hold +10.0 ps at FF) was stopped in the second pass of the whole top's route (10,835 and 1,820 violations) to free threads
+     - +4.0 (round)
+     - \-
+     - +5.0 (FF, round)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Repair rounds on the routed top: clock grafts, setup and hold
+   * - top-eco-probe-6
+     - hiz_top
+     - functional round with 10 ps setup and 8 ps hold margins and 20 ps kept: the first branch hold rule left setup -17.1 ps; with each delay cell's SS delay against the pin's setup (commit b395ffb), setup +10.6 ps and hold +8.1 ps at FF
+     - +10.6 (round)
+     - \-
+     - +8.1 (FF, round)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Repair rounds on the routed top: clock grafts, setup and hold
+   * - top-route-15
+     - hiz_top
+     - make top at commit b395ffb: route as top-route-14 (tree and shift databases identical), then the functional repair round (2 clock grafts, setup and hold repairs, 217 cells) and the shift round (121 cells) with the whole top routed again, 0 violations after pass 7; one setup miss behind a new hold cell
+     - -6.9
+     - -6.9
+     - +7.5 (FF); shift +7.5 (FF)
+     - \-
+     - 0
+     - 37,715
+     - \-
+     - Repair rounds on the routed top: clock grafts, setup and hold
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

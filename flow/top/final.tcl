@@ -66,6 +66,25 @@ if {[llength $clashes]} {
   error "final: [llength $clashes] nets share their names with instances: [lrange $clashes 0 9]"
 }
 
+# A name that starts with a digit is no Verilog identifier, and Yosys stops
+# on it. The repair rounds named their branch delay cells and nets after the
+# round (5_3_1_eco_func_hold_branch_*, top-route-15, which top-signoff-10's
+# netlist read rejected); such names take the prefix eco_.
+set renamed 0
+foreach net [$block getNets] {
+  if {[regexp {^[0-9]} [$net getName]]} {
+    $net rename eco_[$net getName]
+    incr renamed
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^[0-9]} [$inst getName]]} {
+    $inst rename eco_[$inst getName]
+    incr renamed
+  }
+}
+puts "final: $renamed nets and instances renamed to start with a letter"
+
 # Database and DEF first, since extraction drops the router's patches
 write_db      $::env(OUTPUT_ODB)
 write_def     $::env(OUTPUT_DEF)
