@@ -93,18 +93,6 @@ since 8 lanes already take a quad in 4 cycles. The planned tile size is
 therefore corrected to about 37,000 cells, within the specification's limit
 of 46,000 cells per tile.
 
-1.4 RTL freeze
---------------
-
-The RTL is frozen at commit 7fc83af (the local reset stages of design review
-R28). Every run since top-route-9 and the last full sign-offs of both levels
-(tile-signoff-7 and top-signoff-9 onward) are on this RTL. A later change
-under ``rtl/`` needs a reason from a report, a design review row or a
-failing test, named in its commit. Open at the freeze: review row R24 (no
-change yet; culling is lost, no result is wrong), the findings R22 and R23,
-whose fixes no bench case has been shown to need, and four top mutants that
-no bench case reaches through the interface.
-
 2. Tile
 =======
 

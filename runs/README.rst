@@ -894,6 +894,28 @@ produce the figure.
      - 37,715
      - \-
      - Repair rounds on the routed top: clock grafts, setup and hold
+   * - top-signoff-10
+     - hiz_top
+     - full sign-off with --record on top-route-15 (commit c2fa63b): SIGNOFF FAIL, 24 passed (port skew 39.1 ps, hold at every corner and shift hold, ir VDD 1.49%, power 98.35 mW, bench, coverage, mutants 26 of 30); fail: routing (24,220 markers) and drc (32,500 markers in 6 rules), where the repair round's database lost the router's patches to extraction; open: setup -6.8 ps, two slew pins, clock slew 60.03 ps at one pin, 2 M2 shapes missing from the GDS, lvs wells (tool: row)
+     - -6.8
+     - -6.9
+     - +7.5 (FF); shift +7.5 (FF)
+     - \-
+     - 32,500
+     - 37,707
+     - 5,724.5
+     - Repair rounds on the routed top: clock grafts, setup and hold
+   * - own-checks-8
+     - both
+     - the project's own checks on tile-route-4 and top-route-15: clamps, scan shift, power-off and reset simulations, SLVT (top 2.23%), floorplan targets and tile cell pass; flat timing fails (func setup -79.0 ps at SS, hold -28.0 ps at FF)
+     - -79.0 (flat)
+     - -4965.3 (flat)
+     - -28.0 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's Own Checks
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

@@ -334,3 +334,56 @@ timing were not run on top-route-14.
        own-checks-6 read -107.8 ps and -30.4 ps (432 endpoints)
    * - flat timing, iso and shift
      - not run to the end (stopped)
+
+
+10. On the final top of top-route-15 (own-checks-8)
+===================================================
+
+``make checks-own CHECK_FLAT_JOBS=2 -k`` on the final databases of
+tile-route-4 and top-route-15 (commit c2fa63b), beside top-signoff-10. No
+check script changed since own-checks-5, so the bad inputs were not run
+again. A first start on the netlist whose names started with a digit was
+stopped with top-signoff-10's first start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - clamps
+     - PASS: 3,416 tile output pins, each reaching clamp inputs only
+   * - scan shift, tile and top
+     - PASS: tile 4 chains (longest 2,013 flops), top 36 chains (longest
+       2,017), 256 bits each, tiles as a chain model
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 2.23% of 37,707 cells
+   * - top floorplan targets
+     - PASS: tiles, channels, pin sides and routing layers as planned
+   * - tile cell in the top GDS
+     - PASS: the top's ``hiz_tile`` equals the tile GDS, 1,520 tap cells
+   * - flat timing, func
+     - FAIL: setup -79.0 ps at SS (262 endpoints, TNS -4,965.3 ps; worst
+       ``vis1_ready`` into the south result buffer's ``read_select[0]``,
+       then input paths into the steering's slot registers and a tile's
+       credit into the steering's credit counter), hold -28.0 ps at FF
+       (952 endpoints, the link stages into the tiles' ``link_data_q``)
+   * - flat timing, iso
+     - FAIL: setup -79.0 ps at SS (239 endpoints), hold -28.0 ps at FF (952
+       endpoints), as in func
+   * - flat timing, shift
+     - FAIL at FF: hold -28.0 ps (956 endpoints, the same link paths);
+       setup at SS passes (+714.7 ps)
+
+Against own-checks-7 (top-route-14): functional setup -80.5 to -79.0 ps,
+hold at FF -27.2 to -28.0 ps; iso and shift now ran to the end. Flat
+timing still counts the port budgets from a register inside a tile
+(``u_tile4/link_data_q[2]`` at SS), where sign-off counts them from the
+top's own registers, and its worst setup paths are the port paths that
+sign-off reads at -6.8 ps or better; the hold misses on the link stages
+into the tiles, which the tiles' Liberty views do not show at the top,
+remain unexplained.

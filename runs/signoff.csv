@@ -17,16 +17,16 @@ hiz_tile,wire_length_um,230414
 hiz_top,bench_ordered_samples_per_clock,64
 hiz_top,bench_random_samples_per_clock,51.8
 hiz_top,bench_samples_per_clock,64
-hiz_top,cell_area_um2,5690.12
+hiz_top,cell_area_um2,5724.5
 hiz_top,core_area_um2,122582
 hiz_top,die_area_um2,122971
 hiz_top,excepted_endpoints,4512
 hiz_top,exceptions,24
-hiz_top,hold_slack_ns,-0.019091
+hiz_top,hold_slack_ns,0.00751
 hiz_top,max_delays_ns,0.909
 hiz_top,period_ns,0.909
-hiz_top,power_mw,98.321
-hiz_top,setup_slack_ns,-0.010137
+hiz_top,power_mw,98.3528
+hiz_top,setup_slack_ns,-0.006847
 hiz_top,synth_cells,20096
 hiz_top,timed_endpoints,62566
-hiz_top,wire_length_um,615714
+hiz_top,wire_length_um,615963

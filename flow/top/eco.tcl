@@ -199,7 +199,9 @@ foreach pair $::env(ECO_FREE_PORTS) {
   lappend free_ports $port $value
   unset_case_analysis [get_ports $port]
 }
-repair_design -slew_margin 10 -cap_margin 10
+# The whole top's new route moves every wire: with 10% of margin two pins
+# read 0.3201 and 0.3200 ns against 0.32 ns after it (top-signoff-10)
+repair_design -slew_margin 20 -cap_margin 10
 foreach {port value} $free_ports {
   set_case_analysis $value [get_ports $port]
 }
@@ -305,6 +307,12 @@ detailed_route \
 set violations [detailed_route_num_drvs]
 puts "eco: $violations routing violations after the last iteration"
 
+# The database first: extraction drops the router's patches (min-area and
+# spacing fills), and a database written after it lost all of them
+# (top-route-15: sign-off's routing check read 24,220 markers on M2 to M7,
+# top-signoff-10)
+write_db $::env(OUTPUT_ODB)
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -315,7 +323,6 @@ report_check_types -max_slew -max_capacitance -violators > $reports/${name}_elec
 puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
 
-write_db $::env(OUTPUT_ODB)
 if {$violations > 0} {
   puts "eco: WARNING $violations routing violations remain, listed in $reports/${name}_drc.rpt"
 }

@@ -185,17 +185,17 @@ grt-top: cts-top
 route-top: grt-top
 	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS),12)
 
-# Repair rounds on the routed top, functional mode first and shift last.
-# The functional round moves the west edge's late clock subtrees onto
-# earlier nets (flow/top/graft.tcl: tolerance 35 ps, 20 ps of lateness
-# kept, donors within 40 um and 15 ps of the wanted arrival, directly or
-# through one BUFx4 of about 30 ps), repairs setup with 10 ps of margin,
-# the clock leaves, slew and hold with 8 ps, and takes the wires off the
-# nets it changed. The margins and the 20 ps leave room for the new wires
-# and the whole top's new route: the grafted nets are timed without wires
-# in the round, and top-eco-probe-5's round, with 5 ps margins, left setup
-# at +4.0 ps and hold at +5.0 ps. The shift round comes last, since the
-# grafts move the launch of scan paths out of those subtrees; it repairs
+# Repair rounds on the routed top, functional mode first and shift last. The
+# functional round moves the west edge's late clock subtrees onto earlier
+# nets (flow/top/graft.tcl: tolerance 35 ps, 20 ps of lateness kept, donors
+# within 40 um and 15 ps of the wanted arrival, directly or through one
+# BUFx4 of about 30 ps), repairs setup with 10 ps of margin, the clock
+# leaves over 60 ps at SS, slew, and hold with 8 ps, and takes the wires off
+# the nets it changed. The margins and the 20 ps leave room for the new
+# wires and the whole top's new route: the grafted nets are timed without
+# wires in the round, and top-eco-probe-5's round, with 5 ps margins, left
+# setup at +4.0 ps and hold at +5.0 ps. The shift round comes last, since
+# the grafts move the launch of scan paths out of those subtrees; it repairs
 # hold with 10 ps and routes the whole top again in detail
 # (flow/top/eco.tcl).
 TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10
