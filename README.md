@@ -15,7 +15,7 @@ The design is **not signed off**. The tile is routed to GDS and its full sign-of
 tile-signoff-4 to tile-signoff-7, the last on the RTL of design review R28). The top is routed to GDS with the
 tile's GDS merged and no router violation. Its last full sign-off (top-signoff-10, on top-route-15, commit
 c2fa63b, recorded in `runs/signoff.csv`) ended in SIGNOFF FAIL: 24 checks pass, port skew, hold in every
-mode and the static drop of every rail among them. routing and drc fail because the repair round on the
+mode and the static drop of every rail among them. The routing and drc checks fail because the repair round on the
 routed top wrote its database after extraction, which drops the router's patches (24,220 routing markers,
 32,500 drc markers where the patches were; top-signoff-9 on top-route-14 passed both); the round now
 writes it first, not yet run. Setup (-6.8 ps at SS, 2 endpoints), two slew pins (0.3201 ns against
@@ -128,5 +128,7 @@ also needs Rumur (Debian package `rumur`), which is not part of the test command
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make place-tile`, `make place-top` | each level through detailed placement |
 | `make model` | the Murphi models of the link protocol and the tile pipeline |
+| `make tile`, `make top` | each level to GDS, picture and timing reports; the top's flow ends with the repair rounds on the routed top (`TOP_ECO=0` takes the route stage's database instead) |
+| `make signoff` | both levels rebuilt, each level's full sign-off, then the project's own checks and their bad inputs |
 
 Build results go to `build/`, which is never committed.
