@@ -916,6 +916,17 @@ produce the figure.
      - \-
      - \-
      - Project's Own Checks
+   * - top-pending-check-1
+     - hiz_top
+     - signoff run --only lvs,routing on top-route-15 with the pending rows narrowed to items: both checks OPEN, so the new keys match; drc not run again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Repair rounds on the routed top: clock grafts, setup and hold
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

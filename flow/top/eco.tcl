@@ -31,7 +31,6 @@ source flow/common/reports.tcl
 source flow/top/clamps.tcl
 source flow/top/balance.tcl
 source flow/top/graft.tcl
-source flow/top/hold_mend.tcl
 source flow/top/hold_fanin.tcl
 
 read_db $::env(INPUT_ODB)
@@ -216,7 +215,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 puts [format "eco: after repair_timing -hold, setup %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min fast]]
 # What repair leaves, on the short path's own branch (flow/top/hold_fanin.tcl)
-mend_hold_fanin fast $::env(ECO_HOLD_MARGIN) 8.0 $::hold_fanin_cells 3 ${name}_hold_branch {}
+# The cells' names start with a letter: named after the round alone
+# (5_3_1_eco_func_hold_branch_*), they were no Verilog identifiers
+# (top-route-15, top-signoff-10)
+mend_hold_fanin fast $::env(ECO_HOLD_MARGIN) 8.0 $::hold_fanin_cells 3 eco_hold_branch_${name} {}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 puts [format "eco: after hold repair, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]

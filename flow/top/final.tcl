@@ -69,7 +69,8 @@ if {[llength $clashes]} {
 # A name that starts with a digit is no Verilog identifier, and Yosys stops
 # on it. The repair rounds named their branch delay cells and nets after the
 # round (5_3_1_eco_func_hold_branch_*, top-route-15, which top-signoff-10's
-# netlist read rejected); such names take the prefix eco_.
+# netlist read rejected); such names take the prefix eco_. The rounds now
+# name them with a letter first, so this guard is expected to rename none.
 set renamed 0
 foreach net [$block getNets] {
   if {[regexp {^[0-9]} [$net getName]]} {

@@ -199,7 +199,7 @@ route-top: grt-top
 # hold with 10 ps and routes the whole top again in detail
 # (flow/top/eco.tcl).
 TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10
-TOP_ECO_TCL  := flow/top/clamps.tcl flow/top/graft.tcl flow/top/hold_mend.tcl flow/top/hold_fanin.tcl
+TOP_ECO_TCL  := flow/top/clamps.tcl flow/top/graft.tcl flow/top/hold_fanin.tcl
 
 eco-top: route-top
 	$(call top_openroad,5_3_1_eco_func,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
