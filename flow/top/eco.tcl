@@ -76,7 +76,39 @@ proc extract_routed {spef} {
   read_spef -corner fast $spef
 }
 
+# Nets without wires: those that a round without detailed route changed,
+# and those that this round's repair makes. Timed as pin loads alone, they
+# hid the wire of an AND3x1 (2.1 fF read, 12.7 fF routed) behind a delay
+# cell of the shift round, whose path read +53.0 ps of setup in the round
+# and -128.2 ps after its route (top-eco-probe-9). Each gets the estimate
+# of its placement instead: the estimate made here sets the source from
+# which repair estimates the nets it makes or changes, and the extracted
+# wires then replace it on every routed net. read_spef clears every other
+# net's estimate, so the nets without wires are estimated again after
+# each read.
+proc estimate_unrouted {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    # The timer's net through one of its cell pins (a port's net may carry
+    # another name than the port)
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      error "eco: net [$net getName] without wires joins no cell"
+    }
+    est::estimate_parasitic_net [get_nets -of_objects \
+      [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    incr count
+  }
+  # The estimates reach the timer's delays only once these are recomputed
+  sta::delays_invalid
+  puts "eco: $count nets without wires estimated from their placement"
+  return $count
+}
+
 define_process_corner -ext_model_index 0 X
+estimate_parasitics -placement
 extract_routed $reports/${name}_before.spef
 
 # Port budgets on these parasitics (flow/top/sdc_read.tcl)
@@ -84,6 +116,7 @@ read_sdc_on_parasitics $::env(SDC_FILE) {
   read_spef -corner slow $reports/${name}_before.spef
   read_spef -corner fast $reports/${name}_before.spef
 }
+estimate_unrouted
 # In shift, delay on a functional input fits its functional budget
 # (flow/top/shift_budgets.tcl)
 if {$::env(ECO_SHIFT_BUDGETS)} {
