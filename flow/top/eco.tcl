@@ -107,8 +107,18 @@ proc estimate_unrouted {} {
   return $count
 }
 
+# The grafts move registers between nets in the database, and with the
+# estimate's source set the timer stopped at the first graft that moved
+# registers without a buffer (EST-0104 inconsistent parasitics state, the
+# functional round of top-route-17's first attempt). A round that grafts
+# therefore keeps its new nets timed as pin loads, as before; it starts
+# from a routed database, and the shift round after it estimates the nets
+# that it leaves without wires.
+set estimate [expr {[llength $::env(ECO_GRAFT)] == 0}]
 define_process_corner -ext_model_index 0 X
-estimate_parasitics -placement
+if {$estimate} {
+  estimate_parasitics -placement
+}
 extract_routed $reports/${name}_before.spef
 
 # Port budgets on these parasitics (flow/top/sdc_read.tcl)
@@ -116,7 +126,9 @@ read_sdc_on_parasitics $::env(SDC_FILE) {
   read_spef -corner slow $reports/${name}_before.spef
   read_spef -corner fast $reports/${name}_before.spef
 }
-estimate_unrouted
+if {$estimate} {
+  estimate_unrouted
+}
 # In shift, delay on a functional input fits its functional budget
 # (flow/top/shift_budgets.tcl)
 if {$::env(ECO_SHIFT_BUDGETS)} {
