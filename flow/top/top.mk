@@ -190,9 +190,11 @@ route-top: grt-top
 # nets (flow/top/graft.tcl: tolerance 35 ps, 20 ps of lateness kept, donors
 # within 40 um and 15 ps of the wanted arrival, directly or through one
 # BUFx4 of about 30 ps), repairs setup with 10 ps of margin, the clock
-# leaves over 50 ps at SS (a leaf upsized for a 60 ps target read 60.03 and 60.85 ps
-# at TT against 60 ps after the route, top-signoff-10 and top-signoff-11),
-# slew, and hold with 8 ps, and takes the wires off
+# leaves over 45 ps at SS (a leaf upsized for a 60 ps target read 60.03 and
+# 60.85 ps at TT against 60 ps after the route, top-signoff-10 and
+# top-signoff-11; with a 50 ps target the same leaf, at 64.7 ps on
+# BUFx12, got BUFx16f again in top-route-17's first attempt), slew, and
+# hold with 8 ps, and takes the wires off
 # the nets it changed. The margins and the 20 ps leave room for the new
 # wires and the whole top's new route: the grafted nets are timed without
 # wires in the round, and top-eco-probe-5's round, with 5 ps margins, left
@@ -206,7 +208,7 @@ TOP_ECO_TCL  := flow/top/clamps.tcl flow/top/graft.tcl flow/top/hold_fanin.tcl f
 eco-top: route-top
 	$(call top_openroad,5_3_1_eco_func,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
 	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_1_eco_func \
-	  ECO_GRAFT='35 20 40 15 BUFx4_ASAP7_75t_L 30' ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=50 \
+	  ECO_GRAFT='35 20 40 15 BUFx4_ASAP7_75t_L 30' ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=45 \
 	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=8 ECO_DETAIL_ROUTE=0 ECO_SHIFT_BUDGETS=0,12)
 	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_1_eco_func,$(TOP_SHIFT_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
 	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_eco \
