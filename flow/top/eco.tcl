@@ -253,10 +253,39 @@ foreach pair $::env(ECO_FREE_PORTS) {
 }
 # The whole top's new route moves every wire: with 10% of margin two pins
 # read 0.3201 and 0.3200 ns against 0.32 ns after it (top-signoff-10)
+# The clamps are dont_touch, so that they keep their masters, and OpenROAD
+# then refuses a buffer ahead of their pins: the functional round of
+# top-route-17 stopped on a clamp enable net (BUFx2, 17 loads over 100 um,
+# 259.6 ps of slew, within the margin) with RSZ-3006, as the global route
+# stage once did (flow/top/global_route.tcl). The clamps are released for
+# this repair alone, held again after it, and keep their masters.
+set clamp_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [regexp {(^|[./])u_clamp$} [$inst getName]]} {
+    dict set clamp_masters [$inst getName] [[$inst getMaster] getName]
+    $inst setDoNotTouch 0
+  }
+}
+if {![dict size $clamp_masters]} {
+  error "eco: no dont_touch clamps found"
+}
 repair_design -slew_margin 20 -cap_margin 10
 foreach {port value} $free_ports {
   set_case_analysis $value [get_ports $port]
 }
+set resized 0
+dict for {clamp master} $clamp_masters {
+  set inst [$block findInst $clamp]
+  if {$inst eq "NULL"} {
+    error "eco: clamp $clamp removed by repair_design"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr resized
+  }
+  $inst setDoNotTouch 1
+}
+puts "eco: [dict size $clamp_masters] clamps held again, $resized given back their masters"
 
 if {[llength $::env(ECO_SETUP_MARGIN)]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
