@@ -1083,6 +1083,61 @@ produce the figure.
      - \-
      - \-
      - Scan-mode inputs, the 50 um bump array and the top's views
+   * - top-eco-probe-9
+     - hiz_top
+     - the shift round of d704782 on top-route-16's functional round database, cut after its hold repair (not committed), and top-eco-probe-7's routed database timed in shift with the repair budgets: hold23192's path reads +53.0 ps in the round and -128.2 ps routed, from nets without wires timed as pin loads; with placement estimates for them (commit 1f239b3) the cut round inserts nothing on that path
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Nets without wires in the repair rounds
+   * - top-route-17
+     - hiz_top
+     - make top from the tree stages: trees, global and detailed route on 1f239b3, the repair rounds, final stage and views on 70e665d (two stops in the functional round mended: EST-0104 at a graft, RSZ-3006 at a clamp enable net); 0 router violations after the shift round's route
+     - -12.2
+     - -21.8
+     - +7.8 (FF); shift +4.8 (FF)
+     - 5,655 (global route)
+     - 0
+     - 38,017
+     - \-
+     - Nets without wires in the repair rounds
+   * - top-signoff-12
+     - hiz_top
+     - full sign-off with --record on top-route-17 (commit 890900f): SIGNOFF FAIL, 26 passed (hold in every mode with the shift inputs at 0 ns, slew, clock slew 57.06 ps, drop VDD 1.44%, VDD_TILE 1.61%, VSS 1.55%, power 98.36 mW, routing, drc); fail: electrical only on its stale pending row; open: setup -12.27 ps (6 endpoints), port skew 55.08 ps at one register, lvs wells (tool: row)
+     - -12.3
+     - -22.0
+     - +3.6 (shift, FF)
+     - \-
+     - 0 judged
+     - 38,009
+     - 5,753.2
+     - Nets without wires in the repair rounds
+   * - top-eco-probe-10
+     - hiz_top
+     - the functional round on top-route-17's routed database with placement estimates made after the grafts (not committed): made before the clock leaves' upsizing the timer stops (EST-0104); made after it the round ends at setup +0.7 ps and hold +8.1 ps at FF on the estimates; not routed
+     - +0.7 (estimate)
+     - \-
+     - +8.1 (FF, estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Nets without wires in the repair rounds
+   * - own-checks-10
+     - both
+     - the project's own checks on tile-route-5 and top-route-17: clamps, scan shift, power-off and reset simulations, SLVT (top 2.19%), floorplan targets and tile cell pass; flat timing fails (func setup -75.1 ps at SS, hold -18.1 ps at FF)
+     - -75.1 (flat)
+     - -5,486.0 (flat)
+     - -18.1 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's Own Checks
 
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

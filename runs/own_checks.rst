@@ -425,3 +425,46 @@ own-checks-9 (top-route-16)
 Against own-checks-8 (top-route-15): the hold misses into the tiles' input
 registers shrink from -28.0 to -13.8 ps; the setup misses follow the shift
 round's delay cells (section 18.4 of the top's route record).
+
+own-checks-10 (top-route-17)
+----------------------------
+
+``make checks-own CHECK_FLAT_JOBS=2 -k`` on tile-route-5 and top-route-17
+(commit 890900f), beside top-signoff-12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clamps
+     - PASS: every one of 3,416 tile output pins reaches clamp inputs only
+   * - scan shift, tile and top
+     - PASS: 4 and 36 chains, longest 2,013 and 2,017 flops, 256 bits each
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 2.19% of 38,009 cells
+   * - top floorplan targets
+     - PASS: tiles, channels, pin sides and routing layers as planned
+   * - tile cell in the top GDS
+     - PASS: the top's ``hiz_tile`` equals the tile GDS, 1,520 tap cells
+   * - flat timing, func and iso
+     - FAIL: setup -75.1 ps at SS (346 endpoints in func, TNS -5,486.0 ps;
+       worst ``quad1_data[156]`` into the steering's slot register, the
+       path that sign-off reads at -12.27 ps), hold -18.1 ps at FF (420
+       endpoints, TNS -1,914.9 ps; worst ``u_north_config.cfg[14]`` into
+       ``u_tile0/cfg_q[14]``)
+   * - flat timing, shift
+     - FAIL at FF: hold -18.1 ps (429 endpoints); setup at SS passes
+       (+601.0 ps)
+
+Against own-checks-9 (top-route-16): flat setup goes from -168.3 to -75.1
+ps with the shift round's delay cells off the functional paths, and flat
+hold from -13.8 to -18.1 ps, again into the tiles' input registers, which
+the tiles' Liberty views do not show at the top. Flat timing counts the
+port budgets from registers inside the tiles (the budget reference above),
+where sign-off counts them from the top's own registers, so its port setup
+figures are not sign-off's.

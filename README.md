@@ -10,10 +10,9 @@ and the isolation clamps on the always-on rail (`VDD`).
 
 ![Routed top level: two rows of four tiles on a central spine](runs/hiz_top_final.png)
 
-The design is **not signed off**. This checkout was built on a new machine from an empty build folder.
-The tile was routed again (tile-route-5, with the figures of tile-route-4) and its full sign-off ends in
-SIGNOFF PASS (tile-signoff-8, commit a109d96, recorded in `runs/signoff.csv`). The top is laid out again
-(top-route-16) with four changes:
+The design is **not signed off**. The tile's full sign-off ends in SIGNOFF PASS (tile-signoff-8, commit
+a109d96, on tile-route-5, recorded in `runs/signoff.csv`). The top is laid out again (top-route-17) with
+this work's changes:
 
 - scan shift and capture time every input, the reset pins included, from 0 ns after the shift clock's
   edge, as the scan pins are (it was 1 ns), and the shift repair stages keep the functional inputs'
@@ -21,27 +20,25 @@ SIGNOFF PASS (tile-signoff-8, commit a109d96, recorded in `runs/signoff.csv`). T
 - the bumps form a square array at 50 um pitch: 11 columns at x = 6.012 to 506.012 um and 5 rows at
   y = 14.480 to 214.480 um from the block's lower left corner, 8 `VDD`, 20 `VDD_TILE` and 27 `VSS` bumps
   (it was a staggered array of 99, 35.4 um apart), as the Design Specification, section 7.7, and the
-  Integration Notes state; top-route-16 has one bump over the spine on `VDD_TILE` that commit d380dda
-  puts on `VSS`;
+  Integration Notes state;
 - `make top` also writes the top's abstract LEF and its Liberty views at SS, TT and FF (`make views-top`);
-- the design's assertions are off in scan mode until the next reset (simulation only; no gate changes).
+- the design's assertions are off in scan mode until the next reset (simulation only; no gate changes);
+- the shift repair round times the nets that have no wires yet, and those it makes, on placement
+  estimates, where it timed them as pin loads alone (commit 1f239b3); the functional round upsizes clock
+  leaves above 45 ps and releases the clamps for its electrical repair (commits 0bd080f, 70e665d).
 
-top-route-16 (`make top` on commit dc8c8f1, 2 h 21 min) is routed to GDS with the tile's GDS merged, 0
-router violations, and all of its hand-off views. Its full sign-off, top-signoff-11 (commit d194c41,
-recorded in `runs/signoff.csv`), ended in SIGNOFF FAIL with 23 checks passed: hold in every mode at every
-corner (scan shift included, with every input at 0 ns), port skew, power (98.36 mW), the VDD and VDD_TILE
-drops, bench, coverage, mutants and equivalence among them; routing, drc and the GDS's wires now pass
-but for pending rows that they made stale. It fails setup (-105.05 ps at SS, from two delay cells that the
-shift repair round put on functional inputs), the VSS drop (2.02% against the top's 1.8%, at the spine's
-east end), two slew pins (0.348 ns against 0.32 ns) and clock slew at one leaf (60.85 ps against 60 ps).
-With the committed bump array (commit d380dda, one bump over the spine moved to `VSS`; the grid is the
-same), sign-off's drop check on this layout reads VDD 1.44%, VDD_TILE 1.61% and VSS 1.52%, all within
-1.8% (top-pending-check-2). The change for clock slew is committed (946549a) and not yet laid out; the
-setup miss's first change (02a3d7b) is not enough (top-eco-probe-7), and the slew pins are not yet traced. Each miss stands in `signoff/pending`.
+top-route-17 (`make top` from the tree stages; the repair rounds, final stage and views on commit 70e665d)
+is routed to GDS with the tile's GDS merged, 0 router violations, and all of its hand-off views. Its full
+sign-off, top-signoff-12 (commit 890900f, recorded in `runs/signoff.csv`), ends in SIGNOFF FAIL with 26
+checks passed: hold in every mode at every corner (scan shift included, with every input at 0 ns), the
+static drop of all three rails on the 50 um array, routing, drc, power (98.36 mW), bench, coverage,
+mutants and equivalence among them. Its one failed check is electrical, only on its pending row, which
+nothing fails under any more (removed): no pin is over a slew or capacitance limit. It misses setup by 12.27 ps at 6 endpoints (the functional
+repair round's delay cell on a quad input) and port skew at one register (55.08 ps against 45.45 ps), and
+the well check of lvs stays a `tool:` row. Each miss stands in `signoff/pending`.
 
-The earlier layout's full sign-off, top-signoff-10 (top-route-15, commit c2fa63b), ran with the
-staggered bump array and the 1 ns shift input window; figures below marked "earlier layout" are that
-run's.
+The earlier layouts' sign-offs, top-signoff-11 (top-route-16) and top-signoff-10 (top-route-15), are
+recorded in `runs/top_route.rst`; figures below marked "earlier layout" are top-signoff-11's.
 
 The RTL was frozen at commit d40d4d8. Two changes followed with reasons from the first full sign-off of
 the top (design review R25 and R26, commit c1d1bb1). A third, local reset stages in the top's units
@@ -65,27 +62,27 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
 | Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2 (56d36ab) to tile-signoff-8 (a109d96) |
 | Core clock at SS, top after its clock trees | 909 ps | WNS -16.0 ps (placement estimate); -141.7 ps at global route, -13.5 ps after repair there | top-route-10, baf8d2f |
-| Core clock at SS, top routed | 909 ps | WNS -105.05 ps in full sign-off (23 endpoints, 1.439 ns in all; quad and visibility-ready inputs behind two delay cells of the shift repair round); earlier layout -6.8 ps (top-signoff-10) | top-signoff-11 (top-route-16, d194c41) |
-| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top +8.6 ps at FF, +17.0 ps at SS, +11.3 ps at TT in func and iso, and +3.5 ps at FF in scan shift with every input at 0 ns (earlier layout: +7.5 ps at FF with the shift inputs held 1 ns after the edge) | tile-signoff-8 (a109d96), top-signoff-11 (top-route-16, d194c41) |
-| Top core tree at SS | figure only | routed 596.9 to 847.7 ps, mean 680.0 ps (the flow's extraction) | top-route-16 (dc8c8f1) |
-| Top power, workload at TT | figure only | 98.36 mW, of which the tiles 80.18 mW | top-signoff-11 (top-route-16, d194c41) |
-| Top clocks: port skew, clock slew | 45.5 ps; 60 ps at TT | port skew 38.9 ps at SS (0 of 950 port registers over); clock slew 60.85 ps at 3 of 6,330 pins | top-signoff-11 (top-route-16, d194c41) |
-| Top routing | no overflow, then clean | 0 router violations, and sign-off's routing check finds nothing (the repair round now writes its database before extraction); global route still overflows in the M7 gcell rows along the tiles' spine-side edges (5,657) | top-signoff-11 (top-route-16, d194c41) |
+| Core clock at SS, top routed | 909 ps | WNS -12.27 ps in full sign-off (6 of 16,806 endpoints, 21.98 ps in all; a quad input behind a delay cell of the functional repair round); earlier layout -105.05 ps (two delay cells of the shift repair round) | top-signoff-12 (top-route-17, 890900f) |
+| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top +7.8 ps at FF, +16.7 ps at SS, +12.7 ps at TT in func and iso, and +3.6 ps at FF in scan shift with every input at 0 ns | tile-signoff-8 (a109d96), top-signoff-12 (top-route-17, 890900f) |
+| Top core tree at SS | figure only | routed 604.8 to 812.1 ps, mean 685.3 ps (the flow's extraction) | top-route-17 (70e665d) |
+| Top power, workload at TT | figure only | 98.36 mW, of which the tiles 80.18 mW | top-signoff-12 (top-route-17, 890900f) |
+| Top clocks: port skew, clock slew | 45.5 ps; 60 ps at TT | port skew 55.08 ps at SS and 45.79 ps at TT at 1 of 950 port registers (`u_power.status_isolated`), 41.1 ps at FF; clock slew 57.06 ps at TT (0 of 6,330 pins over); earlier layout 38.9 ps and 60.85 ps | top-signoff-12 (top-route-17, 890900f) |
+| Top routing | no overflow, then clean | 0 router violations, and sign-off's routing check finds nothing; global route still overflows in the M7 gcell rows along the tiles' spine-side edges (5,655, 5,566 on M7) | top-signoff-12 (top-route-17, 890900f) |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2 (56d36ab) to tile-signoff-8 (a109d96) |
-| Top DRC | clean | pass on 249 of 1,242 sampled windows (114,212 markers only in the 22 rules that stock blocks break) | top-signoff-11 (top-route-16, d194c41) |
+| Top DRC | clean | pass on 249 of 1,242 sampled windows (114,545 markers only in the 22 rules that stock blocks break) | top-signoff-12 (top-route-17, 890900f) |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
-| Top cells | about 15,000 planned | 20,096 synthesized, 37,976 placed and routed | top-signoff-11 (top-route-16, d194c41) |
+| Top cells | about 15,000 planned | 20,096 synthesized, 38,009 placed and routed | top-signoff-12 (top-route-17, 890900f) |
 | Tile aspect | 1.2:1 | 1.200 (125.388 x 104.490 um) | tile-place-1 |
 | Tile utilization | 54% final | 54.4% routed | tile-signoff-2, 56d36ab |
 | Tile M6 reserved for the top | a third | 32.9 of 104.5 um of height | tile-place-1 |
 | Top channels | at most 12 um | 11.880 spine, 11.808 strips, 4.050 edges, 3.924 to 4.068 gaps | top-place-3 |
-| SLVT share | at most 28% | tile 20.01%, top 2.14% (final databases) | own-checks-9 (top-route-16) |
-| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top with the committed 50 um bump array: VDD 1.44%, VDD_TILE 1.61%, VSS 1.52% against the top's share of 1.8% (VSS 2.02% with one spine bump on `VDD_TILE`, top-signoff-11; earlier layout, staggered array of 99 bumps: 1.49%, 1.30%, 1.39%) | tile-signoff-8 (a109d96), top-pending-check-2 (top-route-16, d380dda) |
+| SLVT share | at most 28% | tile 20.01%, top 2.19% (final databases) | own-checks-10 (top-route-17) |
+| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top with the 50 um bump array: VDD 1.44%, VDD_TILE 1.61%, VSS 1.55% against the top's share of 1.8% (earlier layout, staggered array of 99 bumps: 1.49%, 1.30%, 1.39%) | tile-signoff-8 (a109d96), top-signoff-12 (top-route-17, 890900f) |
 | Tile power, workload at TT | figure only | 10.02 mW (clock 2.64 mW, leakage 0.14 mW) | tile-signoff-8 (a109d96) |
-| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% (top-signoff-10); both pass at both levels on this RTL and bench | tile-signoff-8 (a109d96), top-signoff-11 (d194c41) |
-| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-9 (top-route-16) |
-| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-9 (top-route-16) |
-| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | tile-signoff-8 (a109d96), top-signoff-11 (d194c41) |
+| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-8 (a109d96), top-signoff-12 (890900f) |
+| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-10 (top-route-17) |
+| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-10 (top-route-17) |
+| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | tile-signoff-8 (a109d96), top-signoff-12 (890900f) |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
 `LANES` is 8. A smaller lane count would bring the tile nearer its planned 23,000 cells but cannot reach
@@ -95,45 +92,37 @@ about 37,000 cells instead, within the specification's tile limit of 46,000.
 ## Open items
 
 Every check that sign-off does not pass stands in `signoff/pending` with its figure and cause. At the top
-level, from top-signoff-11 (full, on top-route-16, the layout with this work's four changes):
+level, from top-signoff-12 (full, on top-route-17):
 
-- Setup at SS: -105.05 ps at 23 endpoints in func and iso (1.439 ns in all), on the quad and
-  visibility-ready inputs, through two HB4 delay cells (137 to 154 ps at SS) that the shift repair round
-  put there. That round's session read -4,362.9 ps of setup from the reset pins' limit in its repair
-  budgets, and `repair_timing -hold` backs out an insertion only when the worst setup slack falls, so the
-  functional budgets went unguarded. The budgets no longer limit the reset pins (commit 02a3d7b), but the
-  same round run again with them on top-route-16's functional round database (top-eco-probe-7) inserts the
-  same cell and reads -112.3 ps after its route. The round times its delay cells before its route, on
-  nets without wires; after the route 2 of its 122 cells carry negative setup (-128.2 and -4.6 ps). A
-  check after the round's route that takes such cells out is the next step; not yet written.
-- Static drop: top-signoff-11 read VSS 2.02% against the top's 1.8% at the spine's east end, 150 um from
-  the next `VSS` bump over the spine. The tile-middle array column's bump over the spine is now `VSS`
-  (commit d380dda: 8 `VDD`, 20 `VDD_TILE`, 27 `VSS`), and sign-off's drop check with that array on the
-  same layout reads VSS 1.52%, VDD 1.44% and VDD_TILE 1.61% (top-pending-check-2), so no row stays open.
-- Slew: 0.3483 ns and 0.3482 ns against 0.32 ns at two pins on one net driven by a repair buffer; not yet
-  traced.
-- Clock slew: 60.85 ps against 60 ps at TT at 3 of 6,330 clock pins, one leaf that the repair round
-  upsized to BUFx16f for a 60 ps target; the round now upsizes leaves above 50 ps (commit 946549a), which
-  takes it to BUFx24. Not yet laid out.
+- Setup at SS: -12.27 ps at 6 endpoints in func and iso (21.98 ps in all), `quad1_data[156]` into the
+  steering's slot register and its neighbours, through three HB4 delay cells; the last, 121.3 ps at SS,
+  is the one that the functional repair round's `repair_timing -hold` put in. That round grafts clock
+  subtrees and still times its own new nets as pin loads, since with placement estimates the timer stops
+  at its grafts (`EST-0104`). A probe with the estimates made after the grafts and the clock leaves
+  (top-eco-probe-10, not committed, not routed) ends that round at +0.7 ps of setup on the estimates; it
+  would need a setup margin in the round's hold repair as well. The shift round's delay cells no longer
+  cost functional setup (top-signoff-11 read -105.05 ps at 23 endpoints from two of them).
+- Port skew: 55.08 ps at SS and 45.79 ps at TT against 45.45 ps at one of 950 port registers,
+  `u_power.status_isolated` (740.4 ps against the mean of 685.3 ps at SS); not yet traced.
 - drc judged 249 of the die's 1,242 windows, drawn by the command; other windows were not checked. In
-  those, top-signoff-11 found markers only in the 22 rules that stock blocks break.
+  those, top-signoff-12 found markers only in the 22 rules that stock blocks break.
 - The well check of lvs reports the tiles' own 1,520 n-wells without a tap, since at the top it does not
   reach the tap cells inside the hardened tile. This is a limit of the sign-off command (tried again in
-  top-signoff-7 to top-signoff-11 with signoff 1.6d, same result); the project's check
+  top-signoff-7 to top-signoff-12 with signoff 1.6d, same result); the project's check
   `make check-tile-cell` stands in and shows that the top's tile cell equals the tile GDS that passed the
-  tile's sign-off, tap cells included (own-checks-9).
-- The project's own checks on top-route-16 (own-checks-9) pass but for flat timing: setup -168.3 ps at SS
-  in func and iso on the same input paths as sign-off's setup miss, and hold -13.8 ps at FF (-14.0 ps in
-  shift) into the tiles' input registers, which the tiles' views do not show at the top; see
-  `runs/own_checks.rst`.
+  tile's sign-off, tap cells included (own-checks-10).
+- The project's own checks on top-route-17 (own-checks-10) pass but for flat timing: setup -75.1 ps at SS
+  in func and iso (worst on the same quad input as sign-off's setup miss; flat timing counts the port
+  budgets from registers inside the tiles), and hold -18.1 ps at FF in every mode into the tiles' input
+  registers, which the tiles' views do not show at the top; see `runs/own_checks.rst`.
 - Mutants at the top: 26 of 30 caught, at the bar. The four survivors (the power control's drain term, a
   tile's idle constant, the scan output gate, a row's idle term) have no bench case that reaches them
   through the interface.
 
-Hold passes in every mode at every corner, scan shift included with every input at 0 ns, and port skew,
-routing (with the repair round's database written before extraction) and the GDS's wires now pass.
-Shift hold at FF reads +3.5 ps in sign-off, at the east buffers' `read_select` from `visc_ready`, whose
-functional setup budget leaves no room for more delay there.
+Hold passes in every mode at every corner, scan shift included with every input at 0 ns; shift hold at FF
+reads +3.6 ps in sign-off, at the south result buffer's `read_select[0]` from `vis1_ready`, whose
+functional setup budget leaves little room for more delay there. The static drop passes on all three
+rails with the 50 um array; no pin is over the slew limit, and clock slew passes (57.06 ps at TT).
 
 The power intent (`doc/power.upf`) is written and not yet read by any run. Review row R24 (culling lost
 after groups with no coverage) is open, and the model findings R22 and R23 have no bench case that fails
