@@ -1116,6 +1116,17 @@ produce the figure.
      - 38,009
      - 5,753.2
      - Nets without wires in the repair rounds
+   * - top-pending-check-3
+     - hiz_top
+     - signoff run --only electrical,slack,clocks on top-route-17 with the narrowed pending rows (commit aa4937d): electrical passes; slack and clocks open on their rows alone
+     - -12.3
+     - -22.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Nets without wires in the repair rounds
    * - top-eco-probe-10
      - hiz_top
      - the functional round on top-route-17's routed database with placement estimates made after the grafts (not committed): made before the clock leaves' upsizing the timer stops (EST-0104); made after it the round ends at setup +0.7 ps and hold +8.1 ps at FF on the estimates; not routed
