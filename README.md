@@ -25,7 +25,8 @@ this work's changes:
 - the design's assertions are off in scan mode until the next reset (simulation only; no gate changes);
 - the shift repair round times the nets that have no wires yet, and those it makes, on placement
   estimates, where it timed them as pin loads alone (commit 1f239b3); the functional round upsizes clock
-  leaves above 45 ps and releases the clamps for its electrical repair (commits 0bd080f, 70e665d).
+  leaves above 45 ps, and both rounds release the clamps for their electrical repair (commits 0bd080f,
+  70e665d).
 
 top-route-17 (`make top` from the tree stages; the repair rounds, final stage and views on commit 70e665d)
 is routed to GDS with the tile's GDS merged, 0 router violations, and all of its hand-off views. Its full
