@@ -251,8 +251,6 @@ foreach pair $::env(ECO_FREE_PORTS) {
   lappend free_ports $port $value
   unset_case_analysis [get_ports $port]
 }
-# The whole top's new route moves every wire: with 10% of margin two pins
-# read 0.3201 and 0.3200 ns against 0.32 ns after it (top-signoff-10)
 # The clamps are dont_touch, so that they keep their masters, and OpenROAD
 # then refuses a buffer ahead of their pins: the functional round of
 # top-route-17 stopped on a clamp enable net (BUFx2, 17 loads over 100 um,
@@ -269,6 +267,8 @@ foreach inst [$block getInsts] {
 if {![dict size $clamp_masters]} {
   error "eco: no dont_touch clamps found"
 }
+# The whole top's new route moves every wire: with 10% of margin two pins
+# read 0.3201 and 0.3200 ns against 0.32 ns after it (top-signoff-10)
 repair_design -slew_margin 20 -cap_margin 10
 foreach {port value} $free_ports {
   set_case_analysis $value [get_ports $port]
