@@ -16,10 +16,13 @@
 # ECO_GRAFT          tolerance, target, radius, residual, buffer and its
 #                    delay for graft_late_subtrees (ps, ps, um, ps, cell,
 #                    ps), empty for none
+# ECO_GRAFT_PASSES   most graft passes, each on the arrivals the last left
 # ECO_SETUP_MARGIN   setup margin in ps for a setup repair, empty for none
 # ECO_FREE_PORTS     port=value pairs held by case analysis, set free for
 #                    the electrical repair alone
 # ECO_HOLD_MARGIN    hold margin in ps
+# ECO_HOLD_SETUP_MARGIN  setup slack in ps that a hold repair's delay cell
+#                    leaves on its path
 # ECO_CLOCK_SLEW     register clock pin slew target in ps at the slow
 #                    corner, 0 for none
 # ECO_DETAIL_ROUTE   1 to route in detail; 0 leaves the detailed route to a
@@ -30,6 +33,7 @@
 source flow/common/timing.tcl
 source flow/top/sdc_read.tcl
 source flow/common/reports.tcl
+source flow/top/eco_parasitics.tcl
 source flow/top/clamps.tcl
 source flow/top/balance.tcl
 source flow/top/graft.tcl
@@ -65,55 +69,24 @@ hold_tile_outputs
 # ----------------------------------------------------------------------------
 # Timing of the routed wires
 # ----------------------------------------------------------------------------
-# One corner of the kit's extraction rules serves both analysis corners, as
-# in sign-off's parasitics. Extracted in a session with two corners, the
-# parasitics reached the fast corner alone (the slow corner's clock network
-# read 404 ps where sign-off reads 709 ps), so the SPEF is read into each.
+# Extracted in a session with two corners, the parasitics reached the fast
+# corner alone (the slow corner's clock network read 404 ps where sign-off
+# reads 709 ps), so the SPEF is read into each.
 proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  extract_to_spef $spef
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
 
-# Nets without wires: those that a round without detailed route changed,
-# and those that this round's repair makes. Timed as pin loads alone, they
-# hid the wire of an AND3x1 (2.1 fF read, 12.7 fF routed) behind a delay
-# cell of the shift round, whose path read +53.0 ps of setup in the round
-# and -128.2 ps after its route (top-eco-probe-9). Each gets the estimate
-# of its placement instead: the estimate made here sets the source from
-# which repair estimates the nets it makes or changes, and the extracted
-# wires then replace it on every routed net. read_spef clears every other
-# net's estimate, so the nets without wires are estimated again after
-# each read.
-proc estimate_unrouted {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-    # The timer's net through one of its cell pins (a port's net may carry
-    # another name than the port)
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      error "eco: net [$net getName] without wires joins no cell"
-    }
-    est::estimate_parasitic_net [get_nets -of_objects \
-      [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    incr count
-  }
-  # The estimates reach the timer's delays only once these are recomputed
-  sta::delays_invalid
-  puts "eco: $count nets without wires estimated from their placement"
-  return $count
-}
-
-# The grafts move registers between nets in the database, and with the
-# estimate's source set the timer stopped at the first graft that moved
-# registers without a buffer (EST-0104 inconsistent parasitics state, the
-# functional round of top-route-17's first attempt). A round that grafts
-# therefore keeps its new nets timed as pin loads, as before; it starts
-# from a routed database, and the shift round after it estimates the nets
-# that it leaves without wires.
+# Nets without wires get the estimate of their placement
+# (flow/top/eco_parasitics.tcl), and the estimate made here sets the source
+# from which repair estimates the nets it makes or changes. The grafts move
+# registers between nets in the database, and with the estimate's source
+# set the timer stopped at the first graft that moved registers without a
+# buffer (EST-0104 inconsistent parasitics state, the functional round of
+# top-route-17's first attempt), and again at the clock leaves' upsizing
+# that followed the grafts (top-eco-probe-10). A round that grafts
+# therefore sets the estimate once the grafts and the upsizing are done.
 set estimate [expr {[llength $::env(ECO_GRAFT)] == 0}]
 define_process_corner -ext_model_index 0 X
 if {$estimate} {
@@ -191,7 +164,20 @@ if {[llength $::env(ECO_GRAFT)]} {
   # test (SIGFPE in dpl::Opendp::pointOffMacro, top-grt-probe-4) unless the
   # placer has run once; every cell is locked, so nothing moves
   detailed_placement
-  set grafts [graft_late_subtrees core_clk {*}$::env(ECO_GRAFT)]
+  # A graft moves a whole subtree by its mean lateness, and a subtree whose
+  # registers spread wide keeps its latest ones late: on top-route-17 the
+  # power controller's isolate register stayed 55.08 ps after the port
+  # registers' mean at SS (top-signoff-12) under a subtree of 110 registers
+  # grafted from +41.3 to +125.9 ps. Each pass reads the arrivals that the
+  # last one left and grafts the late subtrees below it, up to
+  # ECO_GRAFT_PASSES passes or until one grafts none.
+  set grafts 0
+  for {set pass 0} {$pass < $::env(ECO_GRAFT_PASSES)} {incr pass} {
+    set count [graft_late_subtrees core_clk {*}$::env(ECO_GRAFT)]
+    puts "eco: graft pass $pass, $count clock subtrees grafted"
+    incr grafts $count
+    if {!$count} break
+  }
   puts "eco: $grafts clock subtrees grafted"
   puts [format "eco: after the grafts, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
@@ -238,6 +224,34 @@ if {$clock_slew > 0} {
     incr upsized
   }
   puts "eco: $upsized clock drivers upsized"
+}
+
+# A round that grafts estimates its nets from here on: the estimate's
+# source, the routed wires again (read_spef clears the estimates), and the
+# estimate of every net without wires and of every net whose pins the
+# grafts changed, whose extracted wires reach the pins it had
+if {!$estimate} {
+  estimate_parasitics -placement
+  read_spef -corner slow $reports/${name}_before.spef
+  read_spef -corner fast $reports/${name}_before.spef
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL" && [dict exists $pins_before [$net getName]] &&
+        [dict get $pins_before [$net getName]] eq [net_pins $net]} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      error "eco: changed net [$net getName] joins no cell"
+    }
+    est::estimate_parasitic_net [get_nets -of_objects \
+      [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    incr changed
+  }
+  sta::delays_invalid
+  puts "eco: $changed changed or unrouted nets estimated from their placement"
+  puts [format "eco: on the estimates, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
 }
 
 # Ports under case analysis hold their nets constant, so repair would pass
@@ -293,14 +307,20 @@ if {[llength $::env(ECO_SETUP_MARGIN)]} {
 }
 
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+# A delay cell goes in only where the path's setup at SS keeps
+# ECO_HOLD_SETUP_MARGIN ps beyond the cell's delay. Without the margin the
+# functional round of top-route-17 put an HB4 cell (121.3 ps at SS once
+# routed) on quad1_data[156]'s trunk, whose slot register then missed
+# setup by 12.27 ps (top-signoff-12); the round's own estimate, by then
+# on pin loads alone, had read setup +5.5 ps after its hold repair.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -max_buffer_percent 5
 puts [format "eco: after repair_timing -hold, setup %.1f ps at SS, hold %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min fast]]
 # What repair leaves, on the short path's own branch (flow/top/hold_fanin.tcl)
 # The cells' names start with a letter: named after the round alone
 # (5_3_1_eco_func_hold_branch_*), they were no Verilog identifiers
 # (top-route-15, top-signoff-10)
-mend_hold_fanin fast $::env(ECO_HOLD_MARGIN) 8.0 $::hold_fanin_cells 3 eco_hold_branch_${name} {}
+mend_hold_fanin fast $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_MARGIN) $::hold_fanin_cells 3 eco_hold_branch_${name} {}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 puts [format "eco: after hold repair, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
   [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]

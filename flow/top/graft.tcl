@@ -189,7 +189,8 @@ proc graft_late_subtrees {clock tolerance target radius max_residual buffer buff
       $node [llength $offsets] $low $high $arrival $want $donor $donor_arrival $buffers $distance]
     lappend grafts [list $node $input $net $buffers $x $y $arrival]
   }
-  set index 0
+  # Buffer names count on across calls, so that a later pass makes new ones
+  if {![info exists ::graft_buffers]} { set ::graft_buffers 0 }
   foreach graft $grafts {
     lassign $graft node input net buffers x y before
     $input disconnect
@@ -197,11 +198,11 @@ proc graft_late_subtrees {clock tolerance target radius max_residual buffer buff
     if {$buffers} {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $node/A] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_graft_$index -net_name clock_graft_net_$index
+        -buffer_name clock_graft_$::graft_buffers -net_name clock_graft_net_$::graft_buffers
+      incr ::graft_buffers
     }
     puts [format "graft: %s input now %.1f ps (was %.1f ps; the changed nets without wires)" \
       $node [pin_arrival $node/A] $before]
-    incr index
   }
   return [llength $grafts]
 }

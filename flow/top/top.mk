@@ -185,34 +185,39 @@ grt-top: cts-top
 route-top: grt-top
 	$(call top_openroad,5_2_route,flow/top/detail_route.tcl,5_1_grt,,REPORT_DIR=$(TOP_REPORTS),12)
 
-# Repair rounds on the routed top, functional mode first and shift last. The
-# functional round moves the west edge's late clock subtrees onto earlier
-# nets (flow/top/graft.tcl: tolerance 35 ps, 20 ps of lateness kept, donors
-# within 40 um and 15 ps of the wanted arrival, directly or through one
-# BUFx4 of about 30 ps), repairs setup with 10 ps of margin, the clock
-# leaves over 45 ps at SS (a leaf upsized for a 60 ps target read 60.03 and
-# 60.85 ps at TT against 60 ps after the route, top-signoff-10 and
-# top-signoff-11; with a 50 ps target the same leaf, at 64.7 ps on
-# BUFx12, got BUFx16f again in top-route-17's first attempt), slew, and
-# hold with 8 ps, and takes the wires off
-# the nets it changed. The margins and the 20 ps leave room for the new
-# wires and the whole top's new route: the grafted nets are timed without
-# wires in the round, and top-eco-probe-5's round, with 5 ps margins, left
-# setup at +4.0 ps and hold at +5.0 ps. The shift round comes last, since
-# the grafts move the launch of scan paths out of those subtrees; it repairs
-# hold with 10 ps and routes the whole top again in detail
-# (flow/top/eco.tcl).
-TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10
-TOP_ECO_TCL  := flow/top/clamps.tcl flow/top/graft.tcl flow/top/hold_fanin.tcl flow/top/shift_budgets.tcl
+# Repair rounds on the routed top, functional mode first and shift last
+# (flow/top/eco.tcl). The functional round moves the west edge's late clock
+# subtrees onto earlier nets in up to three passes (flow/top/graft.tcl:
+# tolerance 35 ps, 20 ps of lateness kept, donors within 40 um and 15 ps of
+# the wanted arrival, directly or through one BUFx4 of about 30 ps),
+# upsizes the clock leaves over 45 ps at SS (a leaf upsized for a 60 ps
+# target read 60.03 and 60.85 ps at TT against 60 ps after the route,
+# top-signoff-10 and top-signoff-11), then repairs setup with 10 ps of
+# margin, slew, and hold with 8 ps, each hold delay cell leaving 15 ps of
+# setup on its path, and takes the wires off the nets it changed. The
+# delay cell recovery then judges every delay cell under 20 ps of setup in
+# func and iso against hold in every mode at both corners, and gives it a
+# smaller cell or none where each keeps 10 ps (flow/top/recover.tcl). The
+# shift round comes last, since the grafts move the launch of scan paths
+# out of those subtrees; it repairs hold with 10 ps, each delay cell leaving
+# 15 ps of functional setup on an input's path, and routes the whole top
+# again in detail.
+TOP_ECO_VARS := ECO_ROUTE_ITERATIONS=10 ECO_HOLD_SETUP_MARGIN=15
+TOP_ECO_TCL  := flow/top/clamps.tcl flow/top/graft.tcl flow/top/hold_fanin.tcl flow/top/shift_budgets.tcl flow/top/eco_parasitics.tcl
+TOP_RECOVER  := RECOVER_MODES='func=$(TOP_SDC) iso=$(TOP_ISO_SDC) shift=$(TOP_SHIFT_SDC)' RECOVER_SETUP_MODES='func iso' \
+                RECOVER_SETUP_KEEP=20 RECOVER_HOLD_MARGIN=10
 
 eco-top: route-top
 	$(call top_openroad,5_3_1_eco_func,flow/top/eco.tcl,5_2_route,$(TOP_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
 	  SDC_FILE=$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_1_eco_func \
-	  ECO_GRAFT='35 20 40 15 BUFx4_ASAP7_75t_L 30' ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=45 \
+	  ECO_GRAFT='35 20 40 15 BUFx4_ASAP7_75t_L 30' ECO_GRAFT_PASSES=3 ECO_SETUP_MARGIN=10 ECO_CLOCK_SLEW=45 \
 	  ECO_FREE_PORTS='scan_mode=0 scan_en=0 scan_clk=0' ECO_HOLD_MARGIN=8 ECO_DETAIL_ROUTE=0 ECO_SHIFT_BUDGETS=0,12)
-	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_1_eco_func,$(TOP_SHIFT_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
+	$(call top_openroad,5_3_2_recover,flow/top/recover.tcl,5_3_1_eco_func,\
+	  $(TOP_SDC) $(TOP_ISO_SDC) $(TOP_SHIFT_SDC) $(TOP_TIMING) flow/top/recover_slacks.tcl flow/top/eco_parasitics.tcl flow/top/hold_fanin.tcl,\
+	  $(TOP_TILE_LIBS) ECO_NAME=5_3_2_recover LOG_DIR=$(TOP_LOGS) $(TOP_RECOVER))
+	$(call top_openroad,5_3_eco,flow/top/eco.tcl,5_3_2_recover,$(TOP_SHIFT_SDC) $(TOP_TIMING) $(TOP_ECO_TCL),\
 	  SDC_FILE=$(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_ECO_VARS) ECO_NAME=5_3_eco \
-	  ECO_GRAFT= ECO_SETUP_MARGIN= ECO_CLOCK_SLEW=0 \
+	  ECO_GRAFT= ECO_GRAFT_PASSES=0 ECO_SETUP_MARGIN= ECO_CLOCK_SLEW=0 \
 	  ECO_FREE_PORTS='scan_mode=1' ECO_HOLD_MARGIN=10 ECO_DETAIL_ROUTE=1 ECO_SHIFT_BUDGETS=1,12)
 
 # The repair rounds are part of the default flow; TOP_ECO=0 takes the
