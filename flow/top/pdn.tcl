@@ -143,9 +143,9 @@ foreach inst $tiles {
   dict set middle_columns [expr {round(($middle - $bump_x0) / $bump_step)}] $middle
 }
 
-# Columns of the array, and the columns whose straps carry VDD over the
-# spine: the array's every 100 um, and between them the columns that carried
-# it before the array was thinned to the 50 um pitch
+# Columns stand every half pitch (25 um): the bumps on the even ones, 50 um
+# apart, and straps on every one. Over the spine, VDD is carried by the
+# columns every 100 um and by the column 25 um before each of them.
 proc bump_column {column} { expr {$column % 2 == 0} }
 proc spine_vdd_column {column} { expr {$column % 4 == 0 || $column % 4 == 3} }
 
