@@ -19,16 +19,16 @@ hiz_top,bench_ordered_samples_per_clock,64
 hiz_top,bench_random_samples_per_clock,51.8
 hiz_top,bench_samples_per_clock,64
 hiz_top,bench_shared_samples_per_clock,42.67
-hiz_top,cell_area_um2,5753.24
+hiz_top,cell_area_um2,5755.85
 hiz_top,core_area_um2,122582
 hiz_top,die_area_um2,122971
 hiz_top,excepted_endpoints,4518
 hiz_top,exceptions,25
-hiz_top,hold_slack_ns,0.003648
+hiz_top,hold_slack_ns,0.002391
 hiz_top,max_delays_ns,0.909
 hiz_top,period_ns,0.909
-hiz_top,power_mw,98.3592
-hiz_top,setup_slack_ns,-0.012269
+hiz_top,power_mw,98.3708
+hiz_top,setup_slack_ns,0.003317
 hiz_top,synth_cells,20096
 hiz_top,timed_endpoints,62566
-hiz_top,wire_length_um,614866
+hiz_top,wire_length_um,614820
