@@ -1150,5 +1150,61 @@ produce the figure.
      - \-
      - Project's Own Checks
 
+   * - top-eco-probe-11
+     - hiz_top
+     - top-route-17's final database on top-signoff-12's parasitics, one session a mode (func, shift; not committed): the slot register behind quad1_data[156] keeps +84.6 ps (func) and +74.4 ps (shift) of hold at FF through the tree stage's branch cell hold14817, redundant behind the two trunk cells; u_power.status_isolated lies four buffers below the grafted wire13741
+     - -12.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Functional setup of the hold repairs
+   * - top-route-18
+     - hiz_top
+     - make top on fb5307e from the repair rounds (stages up to the detailed route as top-route-17): grafts in 3 passes, hold delay cells leaving 15 ps of setup, the delay cell recovery (5 cells to HB3), 0 router violations after the shift round's route
+     - +3.3
+     - 0
+     - +3.8 (FF); shift +2.3 (FF)
+     - 5,655 (top-route-17's global route)
+     - 0
+     - 38,015
+     - \-
+     - Functional setup of the hold repairs
+   * - top-signoff-13
+     - hiz_top
+     - full sign-off with --record on top-route-18 (commit 6c7d516): SIGNOFF FAIL, 27 passed; fail: slack and clocks only on their pending rows, under which nothing fails any more (removed); open: lvs wells (tool: row); port skew 38.7 ps, clock slew 57.89 ps, drop VDD 1.44%, VDD_TILE 1.61%, VSS 1.55%, power 98.37 mW
+     - +3.3
+     - 0
+     - +2.4 (shift, FF)
+     - \-
+     - 0 judged
+     - 18,791 (buffers and ties aside)
+     - 5,755.8
+     - Functional setup of the hold repairs
+   * - top-signoff-14
+     - hiz_top
+     - full sign-off with --record on top-route-18 with the slack and clocks rows removed (commit b01eb4a, 37 min): SIGNOFF OPEN, 29 passed; open: lvs wells (tool: row); figures as top-signoff-13
+     - +3.3
+     - 0
+     - +2.4 (shift, FF)
+     - \-
+     - 0 judged
+     - 18,791 (buffers and ties aside)
+     - 5,755.8
+     - Functional setup of the hold repairs
+   * - own-checks-11
+     - both
+     - the project's own checks on tile-route-5 and top-route-18: clamps, scan shift, power-off and reset simulations, SLVT (top 2.19%), floorplan targets and tile cell pass; flat timing fails (func setup -58.8 ps at SS, hold -18.2 ps at FF)
+     - -58.8 (flat)
+     - -4,875.7 (flat)
+     - -18.2 (flat, FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - Project's Own Checks
+
 The sign-off figures that signoff run --record writes are in
 runs/signoff.csv.

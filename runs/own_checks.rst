@@ -468,3 +468,45 @@ the tiles' Liberty views do not show at the top. Flat timing counts the
 port budgets from registers inside the tiles (the budget reference above),
 where sign-off counts them from the top's own registers, so its port setup
 figures are not sign-off's.
+
+own-checks-11 (top-route-18)
+----------------------------
+
+``make checks-own CHECK_FLAT_JOBS=2 -k`` on tile-route-5 and top-route-18
+(commit fb5307e's flow), beside top-signoff-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clamps
+     - PASS: every one of 3,416 tile output pins reaches clamp inputs only
+   * - scan shift, tile and top
+     - PASS: 4 and 36 chains, longest 2,013 and 2,017 flops, 256 bits each
+   * - power-off simulation
+     - PASS: no unknown block output, quads correct after the power cycle
+   * - reset simulation, tile and top
+     - PASS: every output known and idle from the first reset edge
+   * - SLVT share
+     - PASS: tile 20.01% of 44,567 cells, top 2.19% of 38,007 cells
+   * - top floorplan targets
+     - PASS: tiles, channels, pin sides and routing layers as planned
+   * - tile cell in the top GDS
+     - PASS: the top's ``hiz_tile`` equals the tile GDS, 1,520 tap cells
+   * - flat timing, func and iso
+     - FAIL: setup -58.8 ps at SS in func (353 endpoints, TNS -4,875.7 ps)
+       and -51.2 ps in iso (343 endpoints, TNS -4,546.4 ps), worst
+       ``u_tile3``'s ``u_queue/link_credit`` into the steering's
+       ``credit_free[3]``; hold -18.2 ps at FF (399 endpoints, TNS
+       -2,063.8 ps; worst ``u_north_config.cfg[67]`` into
+       ``u_tile0/cfg_q[67]``)
+   * - flat timing, shift
+     - FAIL at FF: hold -18.2 ps (408 endpoints); setup at SS passes
+       (+605.0 ps)
+
+Against own-checks-10 (top-route-17): flat setup goes from -75.1 to -58.8
+ps; the slot register behind ``quad1_data[156]`` is no longer the worst.
+Flat hold stays at -18.2 ps into the tiles' input registers, which the
+tiles' Liberty views do not show at the top. The bad inputs of the own
+checks were not run again: no check script changed.

@@ -10,36 +10,36 @@ and the isolation clamps on the always-on rail (`VDD`).
 
 ![Routed top level: two rows of four tiles on a central spine](runs/hiz_top_final.png)
 
-The design is **not signed off**. The tile's full sign-off ends in SIGNOFF PASS (tile-signoff-8, commit
-a109d96, on tile-route-5, recorded in `runs/signoff.csv`). The top is laid out again (top-route-17) with
-this work's changes:
+The design is **not signed off**: every check of both levels' sign-off passes but one, the well check
+of the top's lvs, which the command cannot serve for a top with hardened blocks (a `tool:` row,
+below), and the project's own flat timing of the whole die misses setup and hold (below). The tile's full sign-off ends in SIGNOFF PASS (tile-signoff-8, commit a109d96, on tile-route-5).
+The top's layout is top-route-18: `make top` on commit fb5307e, with the stages up to the detailed route
+as top-route-17 made them, routed to GDS with the tile's GDS merged, 0 router violations, and all of its
+hand-off views. Its full sign-off, top-signoff-14 (commit b01eb4a, recorded in `runs/signoff.csv`), ends
+in SIGNOFF OPEN, with 29 checks passed: setup at SS (+3.3 ps), hold in every mode at every corner (scan
+shift included, with every input at 0 ns), port skew and clock slew, the static drop of all three rails
+on the 50 um bump array, routing, drc, electrical, power (98.37 mW), bench, coverage, mutants and
+equivalence among them.
+
+The top as laid out:
 
 - scan shift and capture time every input, the reset pins included, from 0 ns after the shift clock's
-  edge, as the scan pins are (it was 1 ns), and the shift repair stages keep the functional inputs'
-  budgets (`flow/top/shift_budgets.tcl`);
+  edge, as the scan pins are, and the shift repair stages keep the functional inputs' budgets
+  (`flow/top/shift_budgets.tcl`);
 - the bumps form a square array at 50 um pitch: 11 columns at x = 6.012 to 506.012 um and 5 rows at
-  y = 14.480 to 214.480 um from the block's lower left corner, 8 `VDD`, 20 `VDD_TILE` and 27 `VSS` bumps
-  (it was a staggered array of 99, 35.4 um apart), as the Design Specification, section 7.7, and the
-  Integration Notes state;
+  y = 14.480 to 214.480 um from the block's lower left corner, 8 `VDD`, 20 `VDD_TILE` and 27 `VSS` bumps,
+  as the Design Specification, section 7.7, and the Integration Notes state;
 - `make top` also writes the top's abstract LEF and its Liberty views at SS, TT and FF (`make views-top`);
 - the design's assertions are off in scan mode until the next reset (simulation only; no gate changes);
-- the shift repair round times the nets that have no wires yet, and those it makes, on placement
-  estimates, where it timed them as pin loads alone (commit 1f239b3); the functional round upsizes clock
-  leaves above 45 ps, and both rounds release the clamps for their electrical repair (commits 0bd080f,
-  70e665d).
+- the repair rounds on the routed top (`flow/top/eco.tcl`): the functional round moves late clock
+  subtrees onto earlier nets in up to three passes, upsizes clock leaves above 45 ps, and repairs setup,
+  slew and hold, each hold delay cell leaving 15 ps of setup on its path; the delay cell recovery
+  (`flow/top/recover.tcl`) then gives every delay cell under 20 ps of functional setup a smaller cell, or
+  none, where hold in func, iso and shift at SS and FF keeps 10 ps; the shift round repairs scan-shift
+  hold under the same setup rule and routes the whole top again. The rounds time the nets without wires
+  on placement estimates and release the clamps for their electrical repair.
 
-top-route-17 (`make top` from the tree stages; the repair rounds, final stage and views on commit 70e665d)
-is routed to GDS with the tile's GDS merged, 0 router violations, and all of its hand-off views. Its full
-sign-off, top-signoff-12 (commit 890900f, recorded in `runs/signoff.csv`), ends in SIGNOFF FAIL with 26
-checks passed: hold in every mode at every corner (scan shift included, with every input at 0 ns), the
-static drop of all three rails on the 50 um array, routing, drc, power (98.36 mW), bench, coverage,
-mutants and equivalence among them. Its one failed check is electrical, only on its pending row, which
-nothing fails under any more (removed): no pin is over a slew or capacitance limit. It misses setup by 12.27 ps at 6 endpoints (the functional
-repair round's delay cell on a quad input) and port skew at one register (55.08 ps against 45.45 ps), and
-the well check of lvs stays a `tool:` row. Each miss stands in `signoff/pending`.
-
-The earlier layouts' sign-offs, top-signoff-11 (top-route-16) and top-signoff-10 (top-route-15), are
-recorded in `runs/top_route.rst`; figures below marked "earlier layout" are top-signoff-11's.
+Earlier layouts and their sign-offs are recorded in `runs/top_route.rst`.
 
 The RTL was frozen at commit d40d4d8. Two changes followed with reasons from the first full sign-off of
 the top (design review R25 and R26, commit c1d1bb1). A third, local reset stages in the top's units
@@ -62,28 +62,28 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Core clock at SS, tile | 909 ps | WNS +48.5 ps after placement | tile-place-1, 2f2076a |
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
 | Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2 (56d36ab) to tile-signoff-8 (a109d96) |
-| Core clock at SS, top after its clock trees | 909 ps | WNS -16.0 ps (placement estimate); -141.7 ps at global route, -13.5 ps after repair there | top-route-10, baf8d2f |
-| Core clock at SS, top routed | 909 ps | WNS -12.27 ps in full sign-off (6 of 16,806 endpoints, 21.98 ps in all; a quad input behind a delay cell of the functional repair round); earlier layout -105.05 ps (two delay cells of the shift repair round) | top-signoff-12 (top-route-17, 890900f) |
-| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top +7.8 ps at FF, +16.7 ps at SS, +12.7 ps at TT in func and iso, and +3.6 ps at FF in scan shift with every input at 0 ns | tile-signoff-8 (a109d96), top-signoff-12 (top-route-17, 890900f) |
-| Top core tree at SS | figure only | routed 604.8 to 812.1 ps, mean 685.3 ps (the flow's extraction) | top-route-17 (70e665d) |
-| Top power, workload at TT | figure only | 98.36 mW, of which the tiles 80.18 mW | top-signoff-12 (top-route-17, 890900f) |
-| Top clocks: port skew, clock slew | 45.5 ps; 60 ps at TT | port skew 55.08 ps at SS and 45.79 ps at TT at 1 of 950 port registers (`u_power.status_isolated`), 41.1 ps at FF; clock slew 57.06 ps at TT (0 of 6,330 pins over); earlier layout 38.9 ps and 60.85 ps | top-signoff-12 (top-route-17, 890900f) |
-| Top routing | no overflow, then clean | 0 router violations, and sign-off's routing check finds nothing; global route still overflows in the M7 gcell rows along the tiles' spine-side edges (5,655, 5,566 on M7) | top-signoff-12 (top-route-17, 890900f) |
+| Core clock at SS, top after its clock trees | 909 ps | WNS +4.7 ps after the trees (placement estimate), -7.8 ps at global route | top-route-17 (1f239b3), whose stages up to the detailed route top-route-18 keeps |
+| Core clock at SS, top routed | 909 ps | WNS +3.3 ps in full sign-off (the south result buffer's `holding` into its `vis_data[4]`) | top-signoff-14 (top-route-18, b01eb4a) |
+| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top +3.8 ps at FF, +15.8 ps at SS, +9.3 ps at TT in func and iso, and +2.4 ps at FF in scan shift with every input at 0 ns | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
+| Top core tree at SS | figure only | routed 606.2 to 814.1 ps, mean 686.2 ps (the flow's extraction) | top-route-18 (fb5307e) |
+| Top power, workload at TT | figure only | 98.37 mW, of which the tiles 80.18 mW | top-signoff-14 (top-route-18, b01eb4a) |
+| Top clocks: port skew, clock slew | 45.5 ps; 60 ps at TT | port skew 38.7 ps at SS, 34.8 ps at TT and 31.1 ps at FF (`u_core_reset_sync.stage2`, 0 of 950 port registers over); clock slew 57.89 ps at TT (0 of 6,330 pins over) | top-signoff-14 (top-route-18, b01eb4a) |
+| Top routing | no overflow, then clean | 0 router violations, and sign-off's routing check finds nothing; global route still overflows in the M7 gcell rows along the tiles' spine-side edges (5,655, 5,566 on M7, top-route-17's global route) | top-signoff-14 (top-route-18, b01eb4a) |
 | Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2 (56d36ab) to tile-signoff-8 (a109d96) |
-| Top DRC | clean | pass on 249 of 1,242 sampled windows (114,545 markers only in the 22 rules that stock blocks break) | top-signoff-12 (top-route-17, 890900f) |
+| Top DRC | clean | pass on 249 of 1,242 sampled windows (114,652 markers only in the 22 rules that stock blocks break) | top-signoff-14 (top-route-18, b01eb4a) |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
-| Top cells | about 15,000 planned | 20,096 synthesized, 38,009 placed and routed | top-signoff-12 (top-route-17, 890900f) |
+| Top cells | about 15,000 planned | 20,096 synthesized, 38,015 placed and routed | top-route-18 (fb5307e) |
 | Tile aspect | 1.2:1 | 1.200 (125.388 x 104.490 um) | tile-place-1 |
 | Tile utilization | 54% final | 54.4% routed | tile-signoff-2, 56d36ab |
 | Tile M6 reserved for the top | a third | 32.9 of 104.5 um of height | tile-place-1 |
 | Top channels | at most 12 um | 11.880 spine, 11.808 strips, 4.050 edges, 3.924 to 4.068 gaps | top-place-3 |
-| SLVT share | at most 28% | tile 20.01%, top 2.19% (final databases) | own-checks-10 (top-route-17) |
-| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top with the 50 um bump array: VDD 1.44%, VDD_TILE 1.61%, VSS 1.55% against the top's share of 1.8% (earlier layout, staggered array of 99 bumps: 1.49%, 1.30%, 1.39%) | tile-signoff-8 (a109d96), top-signoff-12 (top-route-17, 890900f) |
+| SLVT share | at most 28% | tile 20.01%, top 2.19% (final databases) | own-checks-11 (top-route-18) |
+| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top with the 50 um bump array: VDD 1.44%, VDD_TILE 1.61%, VSS 1.55% against the top's share of 1.8% | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
 | Tile power, workload at TT | figure only | 10.02 mW (clock 2.64 mW, leakage 0.14 mW) | tile-signoff-8 (a109d96) |
-| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-8 (a109d96), top-signoff-12 (890900f) |
-| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-10 (top-route-17) |
-| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-10 (top-route-17) |
-| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | tile-signoff-8 (a109d96), top-signoff-12 (890900f) |
+| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
+| Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-11 (top-route-18) |
+| Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-11 (top-route-18) |
+| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
 `LANES` is 8. A smaller lane count would bring the tile nearer its planned 23,000 cells but cannot reach
@@ -93,37 +93,31 @@ about 37,000 cells instead, within the specification's tile limit of 46,000.
 ## Open items
 
 Every check that sign-off does not pass stands in `signoff/pending` with its figure and cause. At the top
-level, from top-signoff-12 (full, on top-route-17):
+level, from top-signoff-14 (top-route-18, b01eb4a):
 
-- Setup at SS: -12.27 ps at 6 endpoints in func and iso (21.98 ps in all), `quad1_data[156]` into the
-  steering's slot register and its neighbours, through three HB4 delay cells; the last, 121.3 ps at SS,
-  is the one that the functional repair round's `repair_timing -hold` put in. That round grafts clock
-  subtrees and still times its own new nets as pin loads, since with placement estimates the timer stops
-  at its grafts (`EST-0104`). A probe with the estimates made after the grafts and the clock leaves
-  (top-eco-probe-10, not committed, not routed) ends that round at +0.7 ps of setup on the estimates; it
-  would need a setup margin in the round's hold repair as well. The shift round's delay cells no longer
-  cost functional setup (top-signoff-11 read -105.05 ps at 23 endpoints from two of them).
-- Port skew: 55.08 ps at SS and 45.79 ps at TT against 45.45 ps at one of 950 port registers,
-  `u_power.status_isolated` (740.4 ps against the mean of 685.3 ps at SS); not yet traced.
-- drc judged 249 of the die's 1,242 windows, drawn by the command; other windows were not checked. In
-  those, top-signoff-12 found markers only in the 22 rules that stock blocks break.
 - The well check of lvs reports the tiles' own 1,520 n-wells without a tap, since at the top it does not
   reach the tap cells inside the hardened tile. This is a limit of the sign-off command (tried again in
-  top-signoff-7 to top-signoff-12 with signoff 1.6d, same result); the project's check
+  top-signoff-7 to top-signoff-14 with signoff 1.6d, same result); the project's check
   `make check-tile-cell` stands in and shows that the top's tile cell equals the tile GDS that passed the
-  tile's sign-off, tap cells included (own-checks-10).
-- The project's own checks on top-route-17 (own-checks-10) pass but for flat timing: setup -75.1 ps at SS
-  in func and iso (worst on the same quad input as sign-off's setup miss; flat timing counts the port
-  budgets from registers inside the tiles), and hold -18.1 ps at FF in every mode into the tiles' input
-  registers, which the tiles' views do not show at the top; see `runs/own_checks.rst`.
+  tile's sign-off, tap cells included (own-checks-11).
+- drc judged 249 of the die's 1,242 windows, drawn by the command; other windows were not checked. In
+  those, it found markers only in the rules that stock blocks break.
+- The project's own checks on top-route-18 (own-checks-11) pass but for flat timing: setup -58.8 ps at SS
+  in func and -51.2 ps in iso (worst `u_tile3`'s queue credit into the steering's `credit_free[3]`; flat
+  timing counts the port budgets from registers inside the tiles), and hold -18.2 ps at FF in every mode
+  into the tiles' input registers, which the tiles' views do not show at the top; see
+  `runs/own_checks.rst`.
 - Mutants at the top: 26 of 30 caught, at the bar. The four survivors (the power control's drain term, a
   tile's idle constant, the scan output gate, a row's idle term) have no bench case that reaches them
   through the interface.
 
-Hold passes in every mode at every corner, scan shift included with every input at 0 ns; shift hold at FF
-reads +3.6 ps in sign-off, at the south result buffer's `read_select[0]` from `vis1_ready`, whose
-functional setup budget leaves little room for more delay there. The static drop passes on all three
-rails with the 50 um array; no pin is over the slew limit, and clock slew passes (57.06 ps at TT).
+Weaknesses of the top's timing, all within sign-off's limits: setup at SS has +3.3 ps to spare (the south
+result buffer's `holding` into its `vis_data[4]`); hold at FF has +3.8 ps in func and iso (the steering's
+channel 1 slots into its bus registers) and +2.4 ps in scan shift, at the south result buffer's
+`read_select[0]` from `vis1_ready`, whose functional setup budget leaves little room for more delay there;
+port skew reads 38.7 ps at SS against 45.45 ps, at the core reset synchronizer, whose clock feeds one of
+the functional round's grafts. The delay cell recovery estimates a smaller cell's delay from the kit's
+table at small load, and judges one change a setup path.
 
 The power intent (`doc/power.upf`) is written and not yet read by any run. Review row R24 (culling lost
 after groups with no coverage) is open, and the model findings R22 and R23 have no bench case that fails
