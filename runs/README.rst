@@ -1194,6 +1194,17 @@ produce the figure.
      - 18,791 (buffers and ties aside)
      - 5,755.8
      - Functional setup of the hold repairs
+   * - tile-signoff-9
+     - hiz_tile
+     - full sign-off with --record on tile-route-5 (commit 3863328, 13 min): SIGNOFF PASS, 26 passed; figures equal tile-signoff-8's
+     - +8.2
+     - 0
+     - +1.0 (FF)
+     - \-
+     - 0
+     - \-
+     - \-
+     - Tile Full Sign-off
    * - own-checks-11
      - both
      - the project's own checks on tile-route-5 and top-route-18: clamps, scan shift, power-off and reset simulations, SLVT (top 2.19%), floorplan targets and tile cell pass; flat timing fails (func setup -58.8 ps at SS, hold -18.2 ps at FF)

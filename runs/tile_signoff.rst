@@ -117,3 +117,11 @@ build/signoff/hiz_tile_full`` on it, at commit a109d96 (the bench with the
 hiz_tile**, 26 checks passed (setup +8.153 ps, hold +1.042 ps, static drop
 0.53%, 10.02 mW, mutants and coverage passed); figures in
 ``runs/signoff.csv``.
+
+tile-signoff-9 is ``signoff run signoff/hiz_tile.toml --record -j 11 --out
+build/signoff/hiz_tile_full9`` on tile-route-5 at commit 3863328, beside
+the top's sign-off of top-route-18 (13 minutes): **SIGNOFF PASS
+hiz_tile**, 26 checks passed; setup +8.153 ps at SS, hold +1.042 ps at FF,
+static drop 0.52% (3.63 mV), 10.02 mW, coverage 100% and 100%, mutants 26
+of 30 and 20 of 20. ``runs/signoff.csv`` is unchanged by it: its figures
+equal tile-signoff-8's.

@@ -12,7 +12,8 @@ and the isolation clamps on the always-on rail (`VDD`).
 
 The design is **not signed off**: every check of both levels' sign-off passes but one, the well check
 of the top's lvs, which the command cannot serve for a top with hardened blocks (a `tool:` row,
-below), and the project's own flat timing of the whole die misses setup and hold (below). The tile's full sign-off ends in SIGNOFF PASS (tile-signoff-8, commit a109d96, on tile-route-5).
+below), and the project's own flat timing of the whole die misses setup and hold (below). The tile's full
+sign-off ends in SIGNOFF PASS (tile-signoff-9, commit 3863328, on tile-route-5).
 The top's layout is top-route-18: `make top` on commit fb5307e, with the stages up to the detailed route
 as top-route-17 made them, routed to GDS with the tile's GDS merged, 0 router violations, and all of its
 hand-off views. Its full sign-off, top-signoff-14 (commit b01eb4a, recorded in `runs/signoff.csv`), ends
@@ -61,15 +62,15 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Throughput, random screen tiles | figure only | 51.80 | bench-3 (random), c8e570e |
 | Core clock at SS, tile | 909 ps | WNS +48.5 ps after placement | tile-place-1, 2f2076a |
 | Core clock at SS, top | 909 ps | WNS +11.2 ps after placement | top-place-3, 016c706 |
-| Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2 (56d36ab) to tile-signoff-8 (a109d96) |
+| Core clock at SS, tile routed | 909 ps | WNS +8.2 ps, full sign-off | tile-signoff-2 (56d36ab) to tile-signoff-9 (3863328) |
 | Core clock at SS, top after its clock trees | 909 ps | WNS +4.7 ps after the trees (placement estimate), -7.8 ps at global route | top-route-17 (1f239b3), whose stages up to the detailed route top-route-18 keeps |
 | Core clock at SS, top routed | 909 ps | WNS +3.3 ps in full sign-off (the south result buffer's `holding` into its `vis_data[4]`) | top-signoff-14 (top-route-18, b01eb4a) |
-| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top +3.8 ps at FF, +15.8 ps at SS, +9.3 ps at TT in func and iso, and +2.4 ps at FF in scan shift with every input at 0 ns | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
+| Hold, also at FF | 8 ps uncertainty | tile routed +1.0 ps at FF; top +3.8 ps at FF, +15.8 ps at SS, +9.3 ps at TT in func and iso, and +2.4 ps at FF in scan shift with every input at 0 ns | tile-signoff-9 (3863328), top-signoff-14 (top-route-18, b01eb4a) |
 | Top core tree at SS | figure only | routed 606.2 to 814.1 ps, mean 686.2 ps (the flow's extraction) | top-route-18 (fb5307e) |
 | Top power, workload at TT | figure only | 98.37 mW, of which the tiles 80.18 mW | top-signoff-14 (top-route-18, b01eb4a) |
 | Top clocks: port skew, clock slew | 45.5 ps; 60 ps at TT | port skew 38.7 ps at SS, 34.8 ps at TT and 31.1 ps at FF (`u_core_reset_sync.stage2`, 0 of 950 port registers over); clock slew 57.89 ps at TT (0 of 6,330 pins over) | top-signoff-14 (top-route-18, b01eb4a) |
 | Top routing | no overflow, then clean | 0 router violations, and sign-off's routing check finds nothing; global route still overflows in the M7 gcell rows along the tiles' spine-side edges (5,655, 5,566 on M7, top-route-17's global route) | top-signoff-14 (top-route-18, b01eb4a) |
-| Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2 (56d36ab) to tile-signoff-8 (a109d96) |
+| Tile DRC and LVS | clean | clean, 0 router violations | tile-signoff-2 (56d36ab) to tile-signoff-9 (3863328) |
 | Top DRC | clean | pass on 249 of 1,242 sampled windows (114,652 markers only in the 22 rules that stock blocks break) | top-signoff-14 (top-route-18, b01eb4a) |
 | Tile cells | about 23,000 planned | 37,236 synthesized, 37,781 placed | tile-synth-2, tile-place-1 |
 | Top cells | about 15,000 planned | 20,096 synthesized, 38,015 placed and routed | top-route-18 (fb5307e) |
@@ -78,12 +79,12 @@ Each figure names the run that made it (records in `runs/`) and the commit it ra
 | Tile M6 reserved for the top | a third | 32.9 of 104.5 um of height | tile-place-1 |
 | Top channels | at most 12 um | 11.880 spine, 11.808 strips, 4.050 edges, 3.924 to 4.068 gaps | top-place-3 |
 | SLVT share | at most 28% | tile 20.01%, top 2.19% (final databases) | own-checks-11 (top-route-18) |
-| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.53% (3.7 mV); top with the 50 um bump array: VDD 1.44%, VDD_TILE 1.61%, VSS 1.55% against the top's share of 1.8% | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
-| Tile power, workload at TT | figure only | 10.02 mW (clock 2.64 mW, leakage 0.14 mW) | tile-signoff-8 (a109d96) |
-| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
+| Static IR drop, each rail | 3% at 1.25 x peak | tile rail 0.52% (3.6 mV); top with the 50 um bump array: VDD 1.44%, VDD_TILE 1.61%, VSS 1.55% against the top's share of 1.8% | tile-signoff-9 (3863328), top-signoff-14 (top-route-18, b01eb4a) |
+| Tile power, workload at TT | figure only | 10.02 mW; clock 2.64 mW and leakage 0.14 mW in tile-signoff-8 (a109d96) | tile-signoff-9 (3863328) |
+| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.8% and 99.7% | tile-signoff-9 (3863328), top-signoff-14 (top-route-18, b01eb4a) |
 | Clamps | every tile output through a clamp | 3,416 tile outputs, each to a clamp only (final top) | own-checks-11 (top-route-18) |
 | Power-off four-state simulation | no block output unknown | none unknown; quads correct after the power cycle (final top) | own-checks-11 (top-route-18) |
-| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | tile-signoff-8 (a109d96), top-signoff-14 (top-route-18, b01eb4a) |
+| Mutants | 26 of 30, 14 of 20 | tile 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | tile-signoff-9 (3863328), top-signoff-14 (top-route-18, b01eb4a) |
 | Protocol models | no error | link 12.3 M states, pipe 5.5 M states, no error | models, d24b20e |
 
 `LANES` is 8. A smaller lane count would bring the tile nearer its planned 23,000 cells but cannot reach
