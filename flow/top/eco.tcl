@@ -234,22 +234,15 @@ if {!$estimate} {
   estimate_parasitics -placement
   read_spef -corner slow $reports/${name}_before.spef
   read_spef -corner fast $reports/${name}_before.spef
-  set changed 0
+  set changed {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL" && [dict exists $pins_before [$net getName]] &&
         [dict get $pins_before [$net getName]] eq [net_pins $net]} continue
     if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      error "eco: changed net [$net getName] joins no cell"
-    }
-    est::estimate_parasitic_net [get_nets -of_objects \
-      [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    incr changed
+    lappend changed $net
   }
-  sta::delays_invalid
-  puts "eco: $changed changed or unrouted nets estimated from their placement"
+  puts "eco: [estimate_nets $changed] changed or unrouted nets estimated from their placement"
   puts [format "eco: on the estimates, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     [worst_slack_at max slow] [worst_slack_at min slow] [worst_slack_at min fast]]
 }

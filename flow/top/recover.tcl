@@ -10,7 +10,7 @@
 # three HB4 cells (top-signoff-12): the branch cell of the tree stage's
 # functional repair, put in before the two others on the input's trunk,
 # left its register +74.4 ps of hold at FF in shift and +84.6 ps in func,
-# more than its own 36 ps at FF (top-eco-probe-11).
+# more than its own 35 to 43 ps at FF (top-eco-probe-11).
 #
 # This stage reads every mode at both corners, on the routed wires and the
 # placement estimate of the nets without wires, in one session a mode and
