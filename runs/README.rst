@@ -1205,6 +1205,17 @@ produce the figure.
      - \-
      - \-
      - Tile Full Sign-off
+   * - top-route-18, again
+     - hiz_top
+     - make top from the repair rounds on 94dd681 (the estimate of a list of nets as one procedure): every database, DEF, netlist, SPEF and GDS byte-identical to top-route-18's
+     - +3.3
+     - 0
+     - +3.8 (FF); shift +2.3 (FF)
+     - \-
+     - 0
+     - 38,015
+     - \-
+     - Functional setup of the hold repairs
    * - own-checks-11
      - both
      - the project's own checks on tile-route-5 and top-route-18: clamps, scan shift, power-off and reset simulations, SLVT (top 2.19%), floorplan targets and tile cell pass; flat timing fails (func setup -58.8 ps at SS, hold -18.2 ps at FF)
